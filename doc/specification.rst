@@ -1,0 +1,460 @@
+=====================================
+Salema-PIMC block specification
+=====================================
+
+1 Design
+========
+
+Salema-PIMC cancels external passive intermodulation (PIM) in one receive
+branch of an FDD radio unit. It forms two nonlinear basis streams from the
+transmit samples, filters them with adaptive cluster engines placed at
+programmed delays, and subtracts the summed estimate from the receive stream.
+The chip carries eight instances, one per antenna branch of its 8T8R front end.
+
+The block is one flat level, salema_pimc, in ASAP7 at a core clock of
+1.2288 GHz. It holds NUM_CLUSTERS cluster engines (4 as built, 3 to 5
+allowed) and eight 256 x 64 single-port SRAMs (fakeram_256x64).
+
+One transmit sample arrives every ten core cycles, so every unit time-shares
+its arithmetic over a ten-cycle sample period. The data flow is listed below.
+
+========================  ==============  ==================================================
+Unit                      Module          Function
+========================  ==============  ==================================================
+Sequencer                 pimc_seq        Post-reset clear, ten-phase schedule, sample count
+Basis generator           pimc_basis      Transmit port register, envelope power, two
+                                          piecewise-affine gains, basis streams A and B
+NCO                       pimc_nco        24-bit phase accumulator, CORDIC sine and cosine,
+                                          rotation of A and B
+History banks             pimc_hist       Eight SRAM banks of 2,048 samples, slot schedule,
+                                          bank clock gates, window rotation, read bus
+Cluster engine (x N)      pimc_cluster    Cubic Farrow interpolation, 4-tap complex filter
+                                          of A and B, Farrow derivative, delay-locked loop
+NLMS engine               pimc_nlms       Proportionate NLMS update of the coefficients
+Search correlator         pimc_search     Residual-to-basis correlation at four delays
+Canceller                 pimc_cancel     Estimate sum, subtraction, receive port registers
+Register file             pimc_regs       Core-side registers, apply-at-count, status
+APB slave                 pimc_apb        APB4 slave and the handshake into the core
+========================  ==============  ==================================================
+
+2 Notation
+==========
+
+All samples are two's complement. A complex value has parts .I and .Q.
+The following operators define every narrowing in the block.
+
+=================  ===============================================================
+Operator           Definition
+=================  ===============================================================
+rnd(a, k)          floor((a + 2^(k-1)) / 2^k) for k >= 1, and a for k = 0
+                   (round half up)
+satW(a)            a clipped to [-2^(W-1), 2^(W-1) - 1]
+usatW(a)           a clipped to [0, 2^W - 1]
+lo(a)              index of the most significant set bit of a for a >= 1, and 0
+                   for a = 0
+=================  ===============================================================
+
+Intermediate sums and products are exact unless a narrowing is written.
+
+3 Sample schedule
+=================
+
+3.1 Start, periods and phases
+-----------------------------
+
+After the internal core reset ends, the sequencer clears the history
+(section 3.4) and then waits for the first transmit valid. Let E0 be the
+clock edge at which the input port first samples tx_valid high after the
+clear. Period n (n = 0, 1, ...) then contains the ten cycles that follow
+edges E0 + 10n + 1 to E0 + 10n + 10, and phase p of period n is the cycle
+that follows edge E0 + 10n + 1 + p. The sample count is n, 32 bits wide and
+wrapping. The sequencer runs freely from E0 onwards until the next core
+reset, whether or not transmit samples arrive.
+
+The transmit sample of period n, x[n], is the tx_i and tx_q pair sampled at
+edge E0 + 10n with tx_valid high. If tx_valid is low at that edge, x[n] is
+zero. A tx_valid sampled high at any other edge after E0 is dropped and sets
+STATUS.TX_PHASE. Before E0, and during the core reset and the clear,
+tx_valid is ignored and sets nothing.
+
+3.2 Bank slots
+--------------
+
+The history has eight banks. History sample i lies in bank i mod 8 at word
+address floor(i / 8) mod 256. The slot table is fixed for a build with N
+clusters.
+
+==============  ================================================================
+Phase           Bank access
+==============  ================================================================
+0               Write of basis word w[n - 2] into bank (n - 2) mod 8
+1 to N          Window read for cluster k = phase - 1, eight samples, one a bank
+N + 1 to N + 4  Search read for candidate c = phase - N - 1, one word
+rest            Idle
+==============  ================================================================
+
+Each bank's clock is gated to the cycles that access it. In period n the
+newest history sample is n - 2, written in phase 0. Before its first write a
+word holds zero from the clear.
+
+3.3 Latencies
+-------------
+
+The sample-level timing of the block is given below. Every figure is part of
+the bit-exact behaviour and is reproduced by the reference model.
+
+================================================  ===================================
+Event                                             Period
+================================================  ===================================
+x[n] sampled                                      n
+Basis word w[n] written to the history            n + 2, phase 0
+Window of cluster k read                          P, phase k + 1
+Cluster estimates of window P in the held sum     P + 4 (all ten phases)
+Receive sample registered in phase r of period Q  uses the held sum of window Q - 4,
+                                                  so its residual carries tag Q - 4
+Error e[T] of tag T                               last residual of a receive sample
+                                                  registered in period T + 4
+NLMS, loop and search updates from window T       committed at the start of T + 7
+================================================  ===================================
+
+A receive sample is registered in phase r of period Q when rx_in_valid is
+sampled high at edge E0 + 10Q + r + 1. Its result is driven on rx_out two
+cycles later, so the receive latency is two cycles for every phase r.
+Before period 4 and before E0 the held sum is zero and a residual has no tag.
+
+3.4 Clear and reset
+-------------------
+
+The core's internal reset lasts at least 64 core cycles after rst_n rises
+(it is stretched, so that the APB side always sees it). When it ends, the
+sequencer writes zero to every word of all eight banks in parallel for 256
+cycles (STATUS.CLEARING). No transmit sample is accepted during the reset or
+the clear. The receive path runs during the clear with a held sum of zero.
+
+4 Basis generator
+=================
+
+For each period n with transmit sample x = x[n] (16-bit I and Q):
+
+1. Envelope power: pw = x.I^2 + x.Q^2 (unsigned, 31 bits).
+2. Scaled power: p = usat16(rnd(pw * 2^s, 14)), where s is CTRL.SCALE (0 to 3).
+3. Segment g = p[15:13] and fraction u = p[12:0].
+4. Gains: fF = sat16(OFFSET_F[g] + rnd(SLOPE_F[g] * u, 13)) for F in {A, B}.
+   Offsets and slopes are 16-bit signed. A gain of 16384 is 1.0.
+5. Basis samples: F.I = sat16(rnd(x.I * fF, 14)), F.Q = sat16(rnd(x.Q * fF, 14)).
+
+The scale and the PWA table of period n are those in force in period n
+(section 8). A zero sample gives a zero basis word.
+
+5 NCO
+=====
+
+The phase accumulator starts at theta[0] = 0 in period 0, and
+theta[n + 1] = (theta[n] + FCW(n)) mod 2^24, where FCW(n) is NCO_FCW in force
+in period n.
+
+5.1 Sine and cosine
+-------------------
+
+cs and sn are formed from theta = theta[n] by a 16-step CORDIC:
+
+1. Quadrant q = theta[23:22], angle z0 = theta[21:0] (positive, 24-bit signed
+   arithmetic).
+2. x0 = 19897, y0 = 0 (18-bit signed arithmetic).
+3. For i = 0 to 15: d = +1 if z >= 0, else -1;
+   x' = x - d * (y >>> i); y' = y + d * (x >>> i); z' = z - d * ATAN[i].
+   The shift is arithmetic (floor).
+4. c = sat16(x16), s = sat16(y16).
+5. Quadrant: q = 0 gives (cs, sn) = (c, s); q = 1 gives (-s, c); q = 2 gives
+   (-c, -s); q = 3 gives (s, -c).
+
+The angle table, in units of 2^-24 turn, is as follows.
+
+===  =======  ===  =======  ===  =======  ===  =======
+i    ATAN     i    ATAN     i    ATAN     i    ATAN
+===  =======  ===  =======  ===  =======  ===  =======
+0    2097152  4    166669   8    10430    12   652
+1    1238021  5    83416    9    5215     13   326
+2    654136   6    41718    10   2608     14   163
+3    332050   7    20860    11   1304     15   81
+===  =======  ===  =======  ===  =======  ===  =======
+
+5.2 Rotation
+------------
+
+Each stream F is rotated by theta[n] into the word stored for sample n:
+F'.I = sat16(rnd(F.I * cs - F.Q * sn, 15)) and
+F'.Q = sat16(rnd(F.I * sn + F.Q * cs, 15)).
+The bank word is w[n] = {A'.I, A'.Q, B'.I, B'.Q}, A'.I in bits 63:48.
+
+6 Cluster engine
+================
+
+6.1 Window
+----------
+
+Cluster k reads its window in period P with the delay D and fraction mu in
+force in period P. The newest sample of the window is e = P - 2 - D, and the
+window holds history samples e - 7 to e. D lies in 0 to 2040, so that the
+window lies inside the 2,048 written samples.
+
+Cluster k also takes its coefficients and its enable from period P, and uses
+this set for the whole window, whatever is applied or committed later.
+
+6.2 Farrow interpolation
+------------------------
+
+Each of the four taps t = 0 to 3 and each of the four parts (A.I, A.Q, B.I,
+B.Q) gives one interpolant from u_-1 = s[e - 3 - t], u_0 = s[e - 2 - t],
+u_1 = s[e - 1 - t] and u_2 = s[e - t], a cubic Catmull-Rom interpolation at
+fraction mu / 1024 between u_0 and u_1:
+
+::
+
+    C1 = u_1 - u_-1
+    C2 = 2 u_-1 - 5 u_0 + 4 u_1 - u_2
+    C3 = -u_-1 + 3 u_0 - 3 u_1 + u_2
+    h2 = C2 + rnd(mu * C3, 10)
+    h1 = C1 + rnd(mu * h2, 10)
+    v  = sat16(u_0 + rnd(mu * h1, 11))
+
+A larger mu moves the interpolation point towards newer samples, so the
+total delay falls.
+
+6.3 Filter
+----------
+
+The regressors are x_j = v(tap j, stream A) for j = 0 to 3 and
+x_j = v(tap j - 4, stream B) for j = 4 to 7, each complex. With the complex
+18-bit coefficients c_j (a value of 65536 is 1.0):
+
+::
+
+    acc.I = sum_j (c_j.I * x_j.I - c_j.Q * x_j.Q)
+    acc.Q = sum_j (c_j.I * x_j.Q + c_j.Q * x_j.I)
+    y_k   = (sat16(rnd(acc.I, 16)), sat16(rnd(acc.Q, 16)))
+
+The accumulator is 40 bits wide and never overflows.
+
+6.4 Derivative
+--------------
+
+The derivative of each interpolant with respect to the fraction is
+
+::
+
+    g2 = 2 C2 + rnd(3 * mu * C3, 10)
+    g1 = C1 + rnd(mu * g2, 10)
+    d  = sat16(rnd(g1, 1))
+
+and the estimate's derivative dy_k is formed from the d_j with the
+coefficients exactly as y_k is from the x_j (section 6.3).
+
+6.5 Delay-locked loop
+---------------------
+
+The loop serves one cluster each period: in period T it serves cluster
+k = T mod L, with L = max(4, N). It acts when CTRL.DLL_EN and cluster k's
+enable were set in period T and e[T] exists (section 7.1). A disabled
+cluster's turn is left idle. With z = e.I * dy.I + e.Q * dy.Q (from window T)
+and the step S = DLL_CFG.STEP:
+
+::
+
+    mu' = mu + S    if z > 0
+    mu' = mu - S    if z < 0
+    mu' = mu        if z = 0
+    if mu' > 1023:  if D > 0:    D = D - 1, mu' = mu' - 1024
+                    else:        mu' = 1023, bound
+    if mu' < 0:     if D < 2040: D = D + 1, mu' = mu' + 1024
+                    else:        mu' = 0, bound
+
+D and mu are those in force in period T + 6, and the result is committed at
+the start of period T + 7. A committed result with bound set also sets
+STATUS.DLL_BOUND[k].
+
+7 Adaptation
+============
+
+7.1 Error and period tags
+-------------------------
+
+The canceller holds the sum of window P from phase 0 to phase 9 of period
+P + 4, together with its tag P. The residual of a receive sample carries the
+tag of the sum that it used. The error e[T] is the residual of the last
+receive sample registered in period T + 4. It exists when such a sample was
+registered. The NLMS engine, the loops and the search correlator pair e[T]
+only with the regressors, derivatives and basis words of window T, so the
+pairing is exact for every receive phase.
+
+7.2 NLMS engine
+---------------
+
+In period T the engine serves cluster k = T mod N. It acts when CTRL.NLMS_EN
+and cluster k's enable were set in period T and e[T] exists. With the
+regressors x_j of window T, the coefficients c_j of window T, the step shift
+m = NLMS_CFG.STEP and the gain floor delta = NLMS_CFG.DELTA:
+
+::
+
+    a_j  = |c_j.I| + |c_j.Q| + delta
+    S    = sum_j a_j
+    Px   = sum_j (x_j.I^2 + x_j.Q^2)
+    R_j  = clip(m + lo(S) + lo(Px) - lo(a_j) - 19, 0, 63)
+    p_j  = (x_j.I * e.I + x_j.Q * e.Q,  x_j.I * e.Q - x_j.Q * e.I)
+    c_j' = sat18(c_j(T + 6) + rnd(p_j, R_j))        for each part
+
+where c_j(T + 6) is the coefficient in force in period T + 6. The eight new
+coefficients are committed together at the start of period T + 7 and take
+effect at the cluster's window read in that period. The capture-to-use delay
+is therefore seven periods. Each coefficient is updated once every N periods,
+with one update of delay for N = 4 and 5 and two for N = 3.
+
+The leading-one shifts bound the effective step between 2^-m / 2 and
+4 * 2^-m. The largest stable step is m = 3; m below 3 is not supported.
+
+7.3 Search correlator
+---------------------
+
+In period T, candidate c reads the word w at history sample
+T - 2 - SEARCH_DELAY[c] (0 to 2047). When CTRL.SEARCH_EN was set in period T
+and e[T] exists, each of the sixteen 40-bit accumulators takes
+
+::
+
+    acc(c, F).I = sat40(acc + F.I * e.I + F.Q * e.Q)
+    acc(c, F).Q = sat40(acc + F.I * e.Q - F.Q * e.I)
+
+for streams F in {A, B}, committed at the start of period T + 7, and
+SEARCH_COUNT increments. A saturation sets STATUS.SEARCH_SAT. An applied
+SEARCH_CTRL.CLEAR zeroes the accumulators and the count at the start of its
+period X, and contributions of windows before X are discarded.
+
+8 Configuration and apply
+=========================
+
+Every register that changes the datapath is shadowed: delays and fractions,
+coefficients, PWA tables, the NCO frequency, CTRL, NLMS_CFG, DLL_CFG and the
+search registers. A write goes to the shadow and marks that register. Reads
+return the register in force.
+
+APPLY_CMD.ARM arms the apply. At each period start X (the start of period 0
+included) the register file checks whether it is armed and whether
+X - APPLY_COUNT, as a signed 32-bit difference, is zero or positive. If so,
+every marked register takes its shadow value for period X, all marks are
+cleared, the apply is disarmed, APPLIED_COUNT takes X and STATUS.APPLIED is
+set. A count that has already passed therefore applies at the next period
+start, not after a wrap. Registers that were not written keep their values,
+adapted coefficients and delays included.
+
+The outcome where an apply and an adaptation meet is fixed as follows.
+
+* An apply and an NLMS or loop commit at the same period start on one
+  register: the applied value is taken.
+* An apply to any register of cluster k at period start X: NLMS and loop
+  results of cluster k from windows before X are discarded.
+* A D above 2040 is applied as 2040.
+* A firmware write to a shadow while an apply is armed: the write is taken if
+  it reaches the core before the period start that applies.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The two clocks are asynchronous.
+
+=======  =========  ====================================
+Clock    Period     Use
+=======  =========  ====================================
+clk      813.8 ps   Core, 1.2288 GHz, ten cycles a sample
+pclk     10 ns      APB slave and interrupt
+=======  =========  ====================================
+
+9.2 Resets
+----------
+
+Both resets are asynchronous inputs, low active, brought into their domain
+by a synchronizer. Every register resets synchronously. rst_n must be low for
+at least two core cycles.
+
+A core reset alone resets every core register to its reset value, clears the
+history, and restarts the sequencer, which then waits for a new E0. While the
+core is in reset, rx_out_valid is low, tx_valid and rx_in_valid are ignored,
+and the APB slave answers every access with PSLVERR at once. A transfer that
+was waiting for the core when its reset began ends with PSLVERR. The core
+accepts a request only after it has seen the request low since its reset, so
+no refused transfer is carried out afterwards.
+
+An APB reset alone resets the APB slave and the interrupt output. The core
+runs on with its configuration, and a write that had reached the core before
+the reset takes effect.
+
+9.3 Crossings
+-------------
+
+The APB slave sends a four-phase request with held address, data and
+strobes. The core returns an acknowledge with held read data and a response
+bit. The core's read data register is not reset and changes only when a new
+request is accepted, so data behind an acknowledge in flight stays stable
+across a core reset. A core-in-reset flag and the interrupt cross to pclk
+through two-flop synchronizers.
+
+9.4 Clock gating
+----------------
+
+Each cluster engine and the search correlator have one clock gate. A gate
+is open while its unit is enabled, for 80 cycles after it is disabled (so
+the last unmasked window and its loop step complete), while the core is in reset and while
+scan_en is high. Configuration and live coefficient registers are on the
+ungated clock. A cluster disabled in period P is left out of the held sum of
+window P. Each bank has its own gate, open only in the cycles that access it.
+
+9.5 Modes
+---------
+
+In func, scan_en is 0 and both clocks run at their periods. In shift,
+scan_en is 1 and the tester drives clk and pclk with one 100 MHz shift
+clock. The SRAM chip enables are held off while scan_en is high.
+
+10 Internal interfaces
+======================
+
+The units exchange the signals below. All are on clk, registered at their
+source, and refer to the phases of section 3.
+
+================  ===========  ==========================================================
+Signal            From         Meaning
+================  ===========  ==========================================================
+seq_running       pimc_seq     1 from phase 0 of period 0
+seq_phase[3:0]    pimc_seq     Phase of the current cycle (0 before E0)
+seq_count[31:0]   pimc_seq     Sample count of the current period
+seq_start         pimc_seq     1 in the cycle before phase 0 of period 0
+seq_clearing      pimc_seq     Clear in progress; seq_clear_addr[7:0] is its address
+tx_valid_q        pimc_basis   tx_valid after the port register
+win_data[511:0]   pimc_hist    Window, slot s (bits 64s+63:64s) holds sample e - 7 + s;
+                               valid in phase k + 4 of period P for cluster k
+win_valid         pimc_hist    Window valid this cycle
+win_cluster[2:0]  pimc_hist    Cluster index of the window
+srch_data[63:0]   pimc_hist    Search word, valid in phase N + 4 + c (mod 10)
+srch_valid        pimc_hist    Search word valid this cycle
+srch_cand[1:0]    pimc_hist    Candidate of the search word
+est_i, est_q      pimc_cluster y_k of window P, stable from phase 7 of period P + 3 to
+                               phase 6 of period P + 4
+err_i, err_q      pimc_cancel  e[T], stable from phase 1 of period T + 5 to phase 0 of
+                               T + 6
+err_valid         pimc_cancel  e[T] exists
+================  ===========  ==========================================================
+
+10.1 Configuration bus
+----------------------
+
+pimc_regs serves each APB request on a bus to all units. cfg_write or
+cfg_read is a one-cycle pulse with cfg_addr[11:2], cfg_wdata[31:0] and
+cfg_strb[3:0]. Each unit decodes its own addresses and answers in the next
+cycle with registered cfg_hit, cfg_error (a write to a read-only register)
+and cfg_rdata, held until the next pulse. A unit that is not addressed
+answers zero. cfg_apply is a one-cycle pulse in the last cycle before the
+period start that applies, and every unit loads its marked shadows at the
+end of it.

@@ -71,7 +71,10 @@ PSLVERR is returned, with PRDATA zero, for any of these:
 * a transfer that was waiting for the core when its reset began.
 
 An APB reset alone ends any transfer. A write that reached the core before
-it still takes effect.
+it still takes effect. A transfer that the master abandons while its request
+is in the core gets no PREADY, and the slave finishes the handshake with the
+core before it takes the next request. The slave decides on a transfer in
+its setup phase, so a refusal during a core reset has no wait states.
 
 2 Registers
 ===========

@@ -355,7 +355,10 @@ The outcome where an apply and an adaptation meet is fixed as follows.
   results of cluster k from windows before X are discarded.
 * A D above 2040 is applied as 2040.
 * A firmware write to a shadow while an apply is armed: the write is taken if
-  it reaches the core before the period start that applies.
+  it reaches the core before the period start that applies. A write that
+  reaches the shadow in the apply cycle itself is applied with it and leaves
+  no mark. ARM, CANCEL and APPLY_COUNT writes in the apply cycle act after
+  that apply.
 
 9 Clocks, resets and modes
 ==========================

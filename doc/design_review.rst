@@ -1,0 +1,168 @@
+=====================================
+Salema-PIMC design review
+=====================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. A second set of cases was later raised
+by reading the plan and the requirements. Each finding is listed below with
+its failing case, its severity, the fix taken and the test or run that
+covers it. Bench runs are named as in design.json (test=NAME), and layout
+runs by their record in runs/.
+
+2 Findings
+==========
+
+The findings of the first review are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The held estimate updates at a fixed phase while the receive sample
+       comes at any phase, so for some phases the residual was paired with
+       the regressors of the wrong period and NLMS diverged.
+     - Serious
+     - The held sum carries its window tag, the residual inherits it, and
+       NLMS, loops and search pair the error by tag (specification, 3.3
+       and 7.1). The receive phase is an input of the model.
+     - test=rx_phases (every phase 0 to 9, bit-exact)
+   * - DR-2
+     - A loop wrap or an NLMS commit lands while a later cluster is still
+       interpolating, so half a window uses the new setting.
+     - Moderate
+     - Each cluster takes D, mu, coefficients and enable in force in its
+       window's period, and settings change only at period starts
+       (specification, 6.1).
+     - test=delay_loop (mu wraps both ways with NLMS on)
+   * - DR-3
+     - The NLMS regressor-to-commit delay exceeds the update interval and
+       the update rings at large steps.
+     - Moderate
+     - A commit is used from the next window read. The capture-to-use
+       delay is seven periods and the largest stable step is m = 3
+       (specification, 7.2); the model has the same delay.
+     - test=workload at m = 3
+   * - DR-4
+     - At normal back-off most samples fall in envelope segment 0.
+     - Moderate
+     - CTRL.SCALE shifts I^2 + Q^2 by 0 to 3 bits with saturation before
+       the segment select (specification, 4).
+     - test=envelope (every segment at every scale, saturation)
+   * - DR-5
+     - A gated cluster gets no clock during its synchronous reset, and a
+       disabled cluster is still summed.
+     - Serious
+     - Gates are open in reset, in scan shift, while enabled and for 80
+       cycles after a disable. The sum masks a cluster by the enable of
+       its window's period (specification, 9.4).
+     - test=enables; the four-state reset simulation
+   * - DR-6
+     - A short core reset is missed by the APB side, and a refused request
+       is replayed after the reset.
+     - Serious
+     - The core reset is stretched to 64 cycles, a core-in-reset flag
+       crosses to pclk, the APB side withdraws and answers PSLVERR, and the
+       core accepts a request only after seeing it low (specification, 9.2).
+     - test=core_reset; test=apb_reset
+   * - DR-7
+     - A schedule slaved to tx_valid stops in a transmit gap.
+     - Serious
+     - The sequencer runs freely after the first transmit valid. A period
+       without a sample writes a zero word and an off-phase valid is
+       dropped and flagged (specification, 3.1).
+     - test=tx_gaps
+   * - DR-8
+     - mu wraps while D is held at its bound, a one-sample jump.
+     - Moderate
+     - At a bound mu saturates, the loop holds and DLL_BOUND is set
+       (specification, 6.5).
+     - test=delay_loop (both bounds)
+   * - DR-9
+     - 18 x 16 products do not fit one SS stage without SLVT.
+     - Serious
+     - Products wider than about 10 x 10 take two stages. SLVT is used
+       only where timing needs it and the Vt counts are reported at every
+       placement.
+     - Placed timing run in runs/
+   * - DR-10
+     - The cluster and NLMS cell estimates leave out the arithmetic.
+     - Serious
+     - The derivative and loop run round robin. NUM_CLUSTERS is set from
+       the first synthesis.
+     - First synthesis record in runs/
+   * - DR-11
+     - Bank channels too narrow for tap cells.
+     - Moderate
+     - 20 um channels and pairs abutting back to back.
+     - signoff --early tap check and the floorplan check, in CI
+   * - DR-12
+     - SRAM power understated for the IR analysis.
+     - Moderate
+     - Bank clocks are gated to their accesses and the IR budget adds
+       2.0 mW an SRAM.
+     - signoff power and ir on the routed design
+   * - DR-13
+     - An apply count in the past waits a full wrap.
+     - Moderate
+     - The count is compared by signed difference (specification, 8).
+     - test=apply
+
+3 Second set of cases
+=====================
+
+The second set of cases and their outcome are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With three clusters, or with clusters disabled, the loop's turn
+       returns before the 32-cycle derivative of the last turn ends.
+     - Serious
+     - The loop rotates over L = max(4, N) periods and a disabled
+       cluster's turn stays idle. NLMS has its own rotation over N
+       (specification, 6.5 and 7.2).
+     - test=enables; test=delay_loop
+   * - R2-2
+     - Applying a change to one cluster copies the whole shadow set and
+       overwrites adapted coefficients and delays of the others.
+     - Serious
+     - Each shadow register is marked when written and only marked
+       registers are applied (specification, 8).
+     - test=apply
+   * - R2-3
+     - A cluster's clock stops with its last window half processed.
+     - Serious
+     - The gate stays open for 80 cycles after a disable and the
+       configuration registers run on the ungated clock (specification,
+       9.4).
+     - test=enables
+   * - R2-4
+     - Two reads of a running 40-bit accumulator combine halves of
+       different values.
+     - Moderate
+     - A low-word read captures bits 39:32 into SEARCH_HIGH (interface,
+       2.2).
+     - test=registers
+   * - R2-5
+     - A core reset during an APB read returns zero data without PSLVERR.
+     - Serious
+     - The core's read data register is not reset and changes only when a
+       new request is accepted (specification, 9.3).
+     - test=core_reset

@@ -55,6 +55,8 @@ lo(a)              index of the most significant set bit of a for a >= 1, and 0
 =================  ===============================================================
 
 Intermediate sums and products are exact unless a narrowing is written.
+A register field used by an adaptive step (a step size, the NLMS gain floor)
+is the value in force in the period of the window that the step serves.
 
 3 Sample schedule
 =================
@@ -94,8 +96,9 @@ rest            Idle
 ==============  ================================================================
 
 Each bank's clock is gated to the cycles that access it. In period n the
-newest history sample is n - 2, written in phase 0. Before its first write a
-word holds zero from the clear.
+newest history sample is n - 2, written in phase 0. In periods 0 and 1 the
+word written is zero. Before its first write a word holds zero from the
+clear.
 
 3.3 Latencies
 -------------
@@ -178,6 +181,9 @@ i    ATAN     i    ATAN     i    ATAN     i    ATAN
 2    654136   6    41718    10   2608     14   163
 3    332050   7    20860    11   1304     15   81
 ===  =======  ===  =======  ===  =======  ===  =======
+
+The result is within 11 LSB of 32767 cos and 32767 sin, since the shifts
+floor without guard bits. Neither part exceeds 32767 in magnitude.
 
 5.2 Rotation
 ------------
@@ -279,8 +285,8 @@ STATUS.DLL_BOUND[k].
 7.1 Error and period tags
 -------------------------
 
-The canceller holds the sum of window P from phase 0 to phase 9 of period
-P + 4, together with its tag P. The residual of a receive sample carries the
+The canceller holds the exact sum of the y_k of window P (19 bits, no
+narrowing) from phase 0 to phase 9 of period P + 4, together with its tag P. The residual of a receive sample carries the
 tag of the sum that it used. The error e[T] is the residual of the last
 receive sample registered in period T + 4. It exists when such a sample was
 registered. The NLMS engine, the loops and the search correlator pair e[T]
@@ -345,7 +351,11 @@ every marked register takes its shadow value for period X, all marks are
 cleared, the apply is disarmed, APPLIED_COUNT takes X and STATUS.APPLIED is
 set. A count that has already passed therefore applies at the next period
 start, not after a wrap. Registers that were not written keep their values,
-adapted coefficients and delays included.
+adapted coefficients and delays included. An armed apply with no register
+marked still takes place. A write merges its byte lanes into the shadow's
+last written value (the reset value at first), not into the value in force,
+and a write with no byte lane set still marks the register. An apply of
+SEARCH_CTRL with CLEAR set clears once; the shadow keeps the bit.
 
 The outcome where an apply and an adaptation meet is fixed as follows.
 

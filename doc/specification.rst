@@ -121,8 +121,11 @@ NLMS, loop and search updates from window T       committed at the start of T + 
 ================================================  ===================================
 
 A receive sample is registered in phase r of period Q when rx_in_valid is
-sampled high at edge E0 + 10Q + r + 1. Its result is driven on rx_out two
-cycles later, so the receive latency is two cycles for every phase r.
+sampled high at edge E0 + 10Q + r + 1. The receive path has three register
+stages (input, residual, output), so the result is driven on rx_out at the
+second edge after the sampling edge and a receiver samples it at the third.
+The receive latency, counted from the sampling edge to the driving edge, is
+two cycles for every phase r.
 Before period 4 and before E0 the held sum is zero and a residual has no tag.
 
 3.4 Clear and reset

@@ -8,36 +8,36 @@ Salema-PIMC interface
 The block has 209 signal pins. Each input is registered next to its pin and
 each output is driven from a register. The ports are listed below by edge.
 
-=================  =====  ===  ==================================================
-Port               Width  Dir  Function
-=================  =====  ===  ==================================================
+==================  =====  ===  ==================================================
+Port                Width  Dir  Function
+==================  =====  ===  ==================================================
 **North**
-tx_valid           1      in   Transmit sample valid, one every ten core cycles
-tx_i, tx_q         16     in   Transmit sample, two's complement
+tx_valid            1      in   Transmit sample valid, one every ten core cycles
+tx_i, tx_q          16     in   Transmit sample, two's complement
 **South**
-rx_in_valid        1      in   Receive sample valid, once a period at a fixed phase
-rx_in_i, rx_in_q   16     in   Receive sample
-rx_out_valid       1      out  Residual valid, two cycles after rx_in_valid
-rx_out_i, rx_out_q 16     out  Residual, sat16(rx_in - estimate)
+rx_in_valid         1      in   Receive sample valid, once a period at a fixed phase
+rx_in_i, rx_in_q    16     in   Receive sample
+rx_out_valid        1      out  Residual valid, two cycles after rx_in_valid
+rx_out_i, rx_out_q  16     out  Residual, sat16(rx_in - estimate)
 **West**
-clk                1      in   Core clock, 1.2288 GHz
-rst_n              1      in   Core reset, asynchronous, low active
-pclk               1      in   APB clock, 100 MHz, asynchronous to clk
-presetn            1      in   APB reset, asynchronous, low active
-paddr              12     in   APB4 address (bits 1:0 are ignored)
-psel, penable      1      in   APB4 select and enable
-pwrite             1      in   APB4 write
-pwdata             32     in   APB4 write data
-pstrb              4      in   APB4 byte strobes
-pprot              3      in   APB4 protection, ignored
-prdata             32     out  APB4 read data, zero with PSLVERR
-pready             1      out  APB4 ready
-pslverr            1      out  APB4 error
-irq                1      out  Interrupt, high level, on pclk
-scan_en            1      in   Scan shift enable
-scan_in            8      in   Scan chain inputs
-scan_out           8      out  Scan chain outputs
-=================  =====  ===  ==================================================
+clk                 1      in   Core clock, 1.2288 GHz
+rst_n               1      in   Core reset, asynchronous, low active
+pclk                1      in   APB clock, 100 MHz, asynchronous to clk
+presetn             1      in   APB reset, asynchronous, low active
+paddr               12     in   APB4 address (bits 1:0 are ignored)
+psel, penable       1      in   APB4 select and enable
+pwrite              1      in   APB4 write
+pwdata              32     in   APB4 write data
+pstrb               4      in   APB4 byte strobes
+pprot               3      in   APB4 protection, ignored
+prdata              32     out  APB4 read data, zero with PSLVERR
+pready              1      out  APB4 ready
+pslverr             1      out  APB4 error
+irq                 1      out  Interrupt, high level, on pclk
+scan_en             1      in   Scan shift enable
+scan_in             8      in   Scan chain inputs
+scan_out            8      out  Scan chain outputs
+==================  =====  ===  ==================================================
 
 1.1 Transmit
 ------------
@@ -144,7 +144,7 @@ SEARCH_CTRL         0         CLEAR, applied as a single clear (reads 0)
 SEARCH_COUNT        31:0      Windows accumulated since the last clear
 SEARCH_HIGH         7:0       Bits 39:32 of the accumulator whose low word was read last
 APPLIED_COUNT       31:0      Sample count of the last apply
-SEARCH_DELAY[c]     10:0      Candidate delay (0 to 2047)
+SEARCH_DELAY[c]     10:0      Candidate delay (0 to 2040, larger values apply as 2040)
 SEARCH_ACC          31:0      Bits 31:0 of acc(c, F) part P at 0x080 + 16c + 8F + 4P,
                               with F = 0 for A and 1 for B, P = 0 for .I and 1 for .Q
 PWA_A[g], PWA_B[g]  15:0      OFFSET, signed, 16384 is 1.0

@@ -91,7 +91,8 @@ Phase           Bank access
 ==============  ================================================================
 0               Write of basis word w[n - 2] into bank (n - 2) mod 8
 1 to N          Window read for cluster k = phase - 1, eight samples, one a bank
-N + 1 to N + 4  Search read for candidate c = phase - N - 1, one word
+N + 1 to N + 4  Search read for candidate c = phase - N - 1 of window n - 5,
+                one word
 rest            Idle
 ==============  ================================================================
 
@@ -214,9 +215,9 @@ this set for the whole window, whatever is applied or committed later.
 ------------------------
 
 Each of the four taps t = 0 to 3 and each of the four parts (A.I, A.Q, B.I,
-B.Q) gives one interpolant from u_-1 = s[e - 3 - t], u_0 = s[e - 2 - t],
-u_1 = s[e - 1 - t] and u_2 = s[e - t], a cubic Catmull-Rom interpolation at
-fraction mu / 1024 between u_0 and u_1:
+B.Q) gives one interpolant from ``u_-1 = s[e - 3 - t]``,
+``u_0 = s[e - 2 - t]``, ``u_1 = s[e - 1 - t]`` and ``u_2 = s[e - t]``, a cubic
+Catmull-Rom interpolation at fraction mu / 1024 between ``u_0`` and ``u_1``:
 
 ::
 
@@ -325,8 +326,11 @@ The leading-one shifts bound the effective step between 2^-m / 2 and
 7.3 Search correlator
 ---------------------
 
-In period T, candidate c reads the word w at history sample
-T - 2 - SEARCH_DELAY[c] (0 to 2047). When CTRL.SEARCH_EN was set in period T
+Candidate c of window T takes the word w at history sample
+T - 2 - SEARCH_DELAY[c], with the delay in force in period T. The word is
+read in period T + 5, when e[T] has arrived, so that no word is held in the
+meantime. It must then still be in the banks, so SEARCH_DELAY lies in 0 to
+2040, and a value above 2040 is applied as 2040. When CTRL.SEARCH_EN was set in period T
 and e[T] exists, each of the sixteen 40-bit accumulators takes
 
 ::
@@ -366,7 +370,7 @@ The outcome where an apply and an adaptation meet is fixed as follows.
   register: the applied value is taken.
 * An apply to any register of cluster k at period start X: NLMS and loop
   results of cluster k from windows before X are discarded.
-* A D above 2040 is applied as 2040.
+* A D or a SEARCH_DELAY above 2040 is applied as 2040.
 * A firmware write to a shadow while an apply is armed: the write is taken if
   it reaches the core before the period start that applies. A write that
   reaches the shadow in the apply cycle itself is applied with it and leaves
@@ -440,28 +444,29 @@ clock. The SRAM chip enables are held off while scan_en is high.
 The units exchange the signals below. All are on clk, registered at their
 source, and refer to the phases of section 3.
 
-================  ===========  ==========================================================
-Signal            From         Meaning
-================  ===========  ==========================================================
-seq_running       pimc_seq     1 from phase 0 of period 0
-seq_phase[3:0]    pimc_seq     Phase of the current cycle (0 before E0)
-seq_count[31:0]   pimc_seq     Sample count of the current period
-seq_start         pimc_seq     1 in the cycle before phase 0 of period 0
-seq_clearing      pimc_seq     Clear in progress; seq_clear_addr[7:0] is its address
-tx_valid_q        pimc_basis   tx_valid after the port register
-win_data[511:0]   pimc_hist    Window, slot s (bits 64s+63:64s) holds sample e - 7 + s;
-                               valid in phase k + 4 of period P for cluster k
-win_valid         pimc_hist    Window valid this cycle
-win_cluster[2:0]  pimc_hist    Cluster index of the window
-srch_data[63:0]   pimc_hist    Search word, valid in phase N + 4 + c (mod 10)
-srch_valid        pimc_hist    Search word valid this cycle
-srch_cand[1:0]    pimc_hist    Candidate of the search word
-est_i, est_q      pimc_cluster y_k of window P, stable from phase 7 of period P + 3 to
-                               phase 6 of period P + 4
-err_i, err_q      pimc_cancel  e[T], stable from phase 1 of period T + 5 to phase 0 of
-                               T + 6
-err_valid         pimc_cancel  e[T] exists
-================  ===========  ==========================================================
+================  ============  ==========================================================
+Signal            From          Meaning
+================  ============  ==========================================================
+seq_running       pimc_seq      1 from phase 0 of period 0
+seq_phase[3:0]    pimc_seq      Phase of the current cycle (0 before E0)
+seq_count[31:0]   pimc_seq      Sample count of the current period
+seq_start         pimc_seq      1 in the cycle before phase 0 of period 0
+seq_clearing      pimc_seq      Clear in progress; seq_clear_addr[7:0] is its address
+tx_valid_q        pimc_basis    tx_valid after the port register
+win_data[511:0]   pimc_hist     Window, slot s (bits 64s+63:64s) holds sample e - 7 + s;
+                                valid in phase k + 4 of period P for cluster k
+win_valid         pimc_hist     Window valid this cycle
+win_cluster[2:0]  pimc_hist     Cluster index of the window
+srch_data[63:0]   pimc_hist     Search word of window P - 5, valid in phase N + 4 + c
+                                (mod 10) of period P
+srch_valid        pimc_hist     Search word valid this cycle
+srch_cand[1:0]    pimc_hist     Candidate of the search word
+est_i, est_q      pimc_cluster  y_k of window P, stable from phase 7 of period P + 3 to
+                                phase 6 of period P + 4
+err_i, err_q      pimc_cancel   e[T], stable from phase 1 of period T + 5 to phase 0 of
+                                T + 6
+err_valid         pimc_cancel   e[T] exists
+================  ============  ==========================================================
 
 10.1 Configuration bus
 ----------------------

@@ -23,7 +23,7 @@ module pimc_basis (
     input  wire [3:0]  cfg_strb,
     input  wire        cfg_apply,
     output reg         cfg_hit,
-    output reg         cfg_error,
+    output wire        cfg_error,
     output reg  [31:0] cfg_rdata,
 
     output reg         basis_valid,
@@ -94,26 +94,49 @@ module pimc_basis (
     // PWA tables
     // ============================================================
 
+    // Each entry keeps a shadow and the value in force, with the mark and
+    // apply of every shadowed register. Shadow and value in force take the
+    // same data: the shadow merged with the written bytes, or the entry's
+    // reset value while the core is in reset. The shadow needs no load
+    // enable of its own, since the merge keeps every byte not written.
     wire [31:0] write_mask = {{8{cfg_strb[3]}}, {8{cfg_strb[2]}}, {8{cfg_strb[1]}}, {8{cfg_strb[0]}}};
     wire        pwa_select = (cfg_addr[11:6] == 6'b000100);
     wire [3:0]  pwa_index  = cfg_addr[5:2];
+
+    wire [31:0] bus_data_a = reset ? 32'h00004000 : cfg_wdata;
+    wire [31:0] bus_data_b = reset ? 32'h00000000 : cfg_wdata;
 
     wire [31:0] pwa_live [0:15];
 
     genvar g;
     generate
         for (g = 0; g < 16; g = g + 1) begin : g_pwa
-            localparam [31:0] PWA_RESET = (g < 8) ? 32'h00004000 : 32'h00000000;
+            reg  [31:0] shadow;
+            reg  [31:0] live;
+            reg         marked;
 
-            pimc_shadow #(.WIDTH(32), .RESET_VALUE(PWA_RESET)) u_pwa (
-                .clk        (clk),
-                .reset      (reset),
-                .write      (cfg_write & pwa_select & (pwa_index == g)),
-                .write_mask (write_mask),
-                .write_data (cfg_wdata),
-                .apply      (cfg_apply),
-                .live       (pwa_live[g])
-            );
+            wire        write     = cfg_write & pwa_select & (pwa_index == g);
+            wire        apply     = cfg_apply & (marked | write);
+            wire [31:0] from_bus  = {32{reset}} | ({32{write}} & write_mask);
+            wire [31:0] bus_data  = (g < 8) ? bus_data_a : bus_data_b;
+            wire [31:0] next_data = (bus_data & from_bus) | (shadow & ~from_bus);
+
+            always @(posedge clk) begin
+                shadow <= next_data;
+                if (apply | reset) begin
+                    live <= next_data;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    marked <= 1'b0;
+                end else begin
+                    marked <= (marked | write) & ~cfg_apply;
+                end
+            end
+
+            assign pwa_live[g] = live;
         end
     endgenerate
 
@@ -121,14 +144,14 @@ module pimc_basis (
     // Configuration answer
     // ============================================================
 
+    assign cfg_error = 1'b0;
+
     always @(posedge clk) begin
         if (reset) begin
             cfg_hit   <= 1'b0;
-            cfg_error <= 1'b0;
             cfg_rdata <= 32'b0;
         end else if (cfg_read | cfg_write) begin
             cfg_hit   <= pwa_select;
-            cfg_error <= 1'b0;
             cfg_rdata <= (cfg_read & pwa_select) ? pwa_live[pwa_index] : 32'b0;
         end
     end

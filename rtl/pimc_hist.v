@@ -22,7 +22,7 @@ module pimc_hist #(
     output reg  [511:0]              win_data,
     output reg                       win_valid,
     output reg  [2:0]                win_cluster,
-    output reg  [63:0]               srch_data,
+    output wire [63:0]               srch_data,
     output reg                       srch_valid,
     output reg  [1:0]                srch_cand
 );
@@ -87,10 +87,13 @@ module pimc_hist #(
         end
     end
 
-    // Newest sample of a window, or the sample of a search read
-    wire [10:0] read_index = newest - read_delay;
-    wire [7:0]  read_word  = read_index[10:3];
-    wire [2:0]  read_bank  = read_index[2:0];
+    // Newest sample of a window, or the sample of a search read. A search
+    // read serves the window of five periods before, so its sample lies
+    // five further back.
+    wire [10:0] read_newest = plan_search ? newest - 11'd5 : newest;
+    wire [10:0] read_index  = read_newest - read_delay;
+    wire [7:0]  read_word   = read_index[10:3];
+    wire [2:0]  read_bank   = read_index[2:0];
 
     reg  [7:0]  plan_enable;
     reg  [7:0]  plan_addr [0:7];
@@ -223,14 +226,23 @@ module pimc_hist #(
     wire [511:0] rotate_two = rotate[1] ? {rotate_one[127:0], rotate_one[511:128]} : rotate_one;
     wire [511:0] rotated    = rotate[2] ? {rotate_two[255:0], rotate_two[511:256]} : rotate_two;
 
-    always @(posedge clk) begin
-        if (tag_window[2]) begin
-            win_data <= rotated;
-        end
-        if (tag_search[2]) begin
-            srch_data <= rotated[63:0];
-        end
+    // The bus register loads in a few cycles of the period, so it has a
+    // gate instead of a load enable on each of its 512 bits. A search word
+    // is turned into slot 0 and leaves on the low bits of the bus.
+    wire bus_clk;
+
+    pimc_clock_gate u_bus_gate (
+        .clk         (clk),
+        .enable      (tag_window[2] | tag_search[2] | reset),
+        .test_enable (scan_en),
+        .gclk        (bus_clk)
+    );
+
+    always @(posedge bus_clk) begin
+        win_data <= rotated;
     end
+
+    assign srch_data = win_data[63:0];
 
     always @(posedge clk) begin
         if (reset) begin

@@ -17,8 +17,8 @@ module pimc_nco (
     input  wire [3:0]  cfg_strb,
     input  wire        cfg_apply,
     output reg         cfg_hit,
-    output reg         cfg_error,
-    output reg  [31:0] cfg_rdata,
+    output wire        cfg_error,
+    output wire [31:0] cfg_rdata,
 
     input  wire        basis_valid,
     input  wire [63:0] basis_word,
@@ -31,29 +31,50 @@ module pimc_nco (
     // Frequency control word
     // ============================================================
 
-    wire [31:0] write_mask = {{8{cfg_strb[3]}}, {8{cfg_strb[2]}}, {8{cfg_strb[1]}}, {8{cfg_strb[0]}}};
+    // The shadow keeps every byte that a write leaves out, and takes the
+    // reset value while the core is in reset. The value in force loads at
+    // an apply, with a write of the apply cycle merged in.
+    wire [23:0] write_mask = {{8{cfg_strb[2]}}, {8{cfg_strb[1]}}, {8{cfg_strb[0]}}};
     wire        fcw_select = (cfg_addr == 10'h004);
-    wire [23:0] fcw;
+    wire        fcw_write  = cfg_write & fcw_select;
+    wire [23:0] fcw_data   = reset ? 24'd0 : cfg_wdata[23:0];
+    wire [23:0] from_bus   = {24{reset}} | ({24{fcw_write}} & write_mask);
 
-    pimc_shadow #(.WIDTH(24), .RESET_VALUE(24'd0)) u_fcw (
-        .clk        (clk),
-        .reset      (reset),
-        .write      (cfg_write & fcw_select),
-        .write_mask (write_mask[23:0]),
-        .write_data (cfg_wdata[23:0]),
-        .apply      (cfg_apply),
-        .live       (fcw)
-    );
+    reg  [23:0] fcw_shadow;
+    reg  [23:0] fcw;
+    reg         fcw_marked;
+
+    wire [23:0] fcw_next  = (fcw_data & from_bus) | (fcw_shadow & ~from_bus);
+    wire        fcw_apply = cfg_apply & (fcw_marked | fcw_write);
+
+    always @(posedge clk) begin
+        fcw_shadow <= fcw_next;
+        if (fcw_apply | reset) begin
+            fcw <= fcw_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fcw_marked <= 1'b0;
+        end else begin
+            fcw_marked <= (fcw_marked | fcw_write) & ~cfg_apply;
+        end
+    end
+
+    // Bits 31:24 of the answer are always zero
+    reg [23:0] read_data;
+
+    assign cfg_error = 1'b0;
+    assign cfg_rdata = {8'b0, read_data};
 
     always @(posedge clk) begin
         if (reset) begin
             cfg_hit   <= 1'b0;
-            cfg_error <= 1'b0;
-            cfg_rdata <= 32'b0;
+            read_data <= 24'b0;
         end else if (cfg_read | cfg_write) begin
             cfg_hit   <= fcw_select;
-            cfg_error <= 1'b0;
-            cfg_rdata <= (cfg_read & fcw_select) ? {8'b0, fcw} : 32'b0;
+            read_data <= (cfg_read & fcw_select) ? fcw : 24'b0;
         end
     end
 
@@ -151,40 +172,24 @@ module pimc_nco (
     wire signed [15:0] cos_sat = (cordic_x > 18'sd32767) ? 16'sh7FFF : ((cordic_x < -18'sd32768) ? 16'sh8000 : cordic_x[15:0]);
     wire signed [15:0] sin_sat = (cordic_y > 18'sd32767) ? 16'sh7FFF : ((cordic_y < -18'sd32768) ? 16'sh8000 : cordic_y[15:0]);
 
+    // The quadrant swaps the parts and sets their signs. The multiplier
+    // applies the signs, so cs and sn hold the parts before them.
     reg signed [15:0] cs;
     reg signed [15:0] sn;
-    reg signed [15:0] sn_neg;
+    reg        cs_negative;
+    reg        sn_negative;
 
-    // Both results of the CORDIC lie in 3 to 32767 for every angle, so each
-    // negation below fits in 16 bits.
     always @(posedge clk) begin
         if (reset) begin
-            cs     <= 16'sd0;
-            sn     <= 16'sd0;
-            sn_neg <= 16'sd0;
+            cs          <= 16'd0;
+            sn          <= 16'd0;
+            cs_negative <= 1'b0;
+            sn_negative <= 1'b0;
         end else if (period_end) begin
-            case (quadrant)
-                2'd0: begin
-                    cs     <= cos_sat;
-                    sn     <= sin_sat;
-                    sn_neg <= -sin_sat;
-                end
-                2'd1: begin
-                    cs     <= -sin_sat;
-                    sn     <= cos_sat;
-                    sn_neg <= -cos_sat;
-                end
-                2'd2: begin
-                    cs     <= -cos_sat;
-                    sn     <= -sin_sat;
-                    sn_neg <= sin_sat;
-                end
-                default: begin
-                    cs     <= sin_sat;
-                    sn     <= -cos_sat;
-                    sn_neg <= cos_sat;
-                end
-            endcase
+            cs          <= quadrant[0] ? sin_sat : cos_sat;
+            sn          <= quadrant[0] ? cos_sat : sin_sat;
+            cs_negative <= quadrant[0] ^ quadrant[1];
+            sn_negative <= quadrant[1];
         end
     end
 
@@ -239,9 +244,12 @@ module pimc_nco (
                                  | ({16{select_bi}} & basis_bi)
                                  | ({16{select_bq}} & basis_bq);
 
-    wire signed [15:0] operand_b = ({16{select_cos}}     & cs)
-                                 | ({16{select_sin}}     & sn)
-                                 | ({16{select_sin_neg}} & sn_neg);
+    wire signed [15:0] operand_b = ({16{select_cos}} & cs)
+                                 | ({16{select_sin | select_sin_neg}} & sn);
+
+    wire negate = (select_cos & cs_negative)
+                | (select_sin & sn_negative)
+                | (select_sin_neg & ~sn_negative);
 
     wire [SUM_WIDTH-1:0] product_sum;
     wire [SUM_WIDTH-1:0] product_carry;
@@ -250,7 +258,7 @@ module pimc_nco (
         .clk    (clk),
         .a      (operand_a),
         .b      (operand_b),
-        .negate (1'b0),
+        .negate (negate),
         .addend ({SUM_WIDTH{1'b0}}),
         .sum    (product_sum),
         .carry  (product_carry)

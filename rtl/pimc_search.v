@@ -38,14 +38,15 @@ module pimc_search #(
 
     localparam N = NUM_CLUSTERS;
 
-    // Window T is worked on from this phase of period T + 5, once the
-    // last word of window T + 4 has arrived and e[T] is presented.
-    localparam FIRST_PHASE = (N + 8) % 10;
+    // The word of candidate c of window T arrives in phase N + 4 + c of
+    // period T + 5, counted on into T + 6, and the steps start with it.
+    localparam FIRST_PHASE = (N + 4) % 10;
 
-    localparam DEPTH     = 20;
-    localparam ACC_WIDTH = 40;
-    localparam DOT_WIDTH = 34;
-    localparam GATE_HOLD = 80;
+    localparam ACC_WIDTH          = 40;
+    localparam SUM_WIDTH          = ACC_WIDTH + 1;
+    localparam GATE_HOLD          = 80;
+    localparam STAGES             = 5;
+    localparam [10:0] DELAY_LIMIT = 11'd2040;
 
     // ============================================================
     // Configuration
@@ -61,25 +62,52 @@ module pimc_search #(
     wire select_any   = select_ctrl | select_count | select_high | select_delay | select_acc;
     wire select_read_only = select_count | select_high | select_acc;
 
-    // Candidate delays
-    wire [10:0] delay_live [0:3];
+    // Candidate delays. The shadow keeps every byte that a write leaves
+    // out, and takes the reset value while the core is in reset. The value
+    // in force loads only at an apply, through a gate, and a value above
+    // 2040 is applied as 2040.
+    wire [10:0] delay_data = reset ? 11'd0 : cfg_wdata[10:0];
+    wire [10:0] delay_in_force [0:3];
 
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_delay
-            pimc_shadow #(.WIDTH(11), .RESET_VALUE(11'd0)) u_delay (
-                .clk        (clk),
-                .reset      (reset),
-                .write      (cfg_write & select_delay & (cfg_addr[3:2] == c)),
-                .write_mask (write_mask[10:0]),
-                .write_data (cfg_wdata[10:0]),
-                .apply      (cfg_apply),
-                .live       (delay_live[c])
+            reg  [10:0] shadow;
+            reg  [10:0] live;
+            reg         marked;
+            wire        live_clk;
+
+            wire        write     = cfg_write & select_delay & (cfg_addr[3:2] == c);
+            wire        apply     = cfg_apply & (marked | write);
+            wire [10:0] from_bus  = {11{reset}} | ({11{write}} & write_mask[10:0]);
+            wire [10:0] next_data = (delay_data & from_bus) | (shadow & ~from_bus);
+
+            pimc_clock_gate u_live_gate (
+                .clk         (clk),
+                .enable      (apply | reset),
+                .test_enable (scan_en),
+                .gclk        (live_clk)
             );
+
+            always @(posedge clk) begin
+                shadow <= next_data;
+            end
+
+            always @(posedge live_clk) begin
+                live <= (next_data > DELAY_LIMIT) ? DELAY_LIMIT : next_data;
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    marked <= 1'b0;
+                end else begin
+                    marked <= (marked | write) & ~cfg_apply;
+                end
+            end
+
+            assign delay_in_force[c] = live;
         end
     endgenerate
-
-    assign search_delay = {delay_live[3], delay_live[2], delay_live[1], delay_live[0]};
 
     // SEARCH_CTRL.CLEAR acts once, at the apply, and is never held
     reg  clear_shadow;
@@ -99,11 +127,61 @@ module pimc_search #(
     end
 
     // ============================================================
+    // Local phase
+    // ============================================================
+
+    wire [9:0] phase_hot;
+
+    pimc_phase u_phase (
+        .clk         (clk),
+        .reset       (reset),
+        .seq_start   (1'b0),
+        .seq_running (seq_running),
+        .seq_phase   (seq_phase),
+        .phase_next  (),
+        .phase_hot   (phase_hot)
+    );
+
+    wire period_end = phase_hot[9];
+
+    // ============================================================
+    // Delays of the last five periods
+    // ============================================================
+
+    // Window T is read in period T + 5 with the delays in force in period
+    // T, so the delays pass five stages, one a period, to the bank
+    // schedule. The stages have no reset of their own: their gate is open
+    // during the reset, which is far longer than five cycles, and they
+    // fill with the reset value of the delays. Stages 2 and 4 hold the
+    // delays inverted, so that every stage loads straight from the
+    // inverting output of the flops before it.
+    wire delay_clk;
+
+    pimc_clock_gate u_delay_gate (
+        .clk         (clk),
+        .enable      (period_end | reset),
+        .test_enable (scan_en),
+        .gclk        (delay_clk)
+    );
+
+    reg [43:0] delay_stage [1:STAGES];
+    integer    d;
+
+    always @(posedge delay_clk) begin
+        delay_stage[1] <= {delay_in_force[3], delay_in_force[2], delay_in_force[1], delay_in_force[0]};
+        for (d = 2; d <= STAGES; d = d + 1) begin
+            delay_stage[d] <= ~delay_stage[d-1];
+        end
+    end
+
+    assign search_delay = delay_stage[STAGES];
+
+    // ============================================================
     // Clock gate of the datapath
     // ============================================================
 
     // The gate stays open after a disable until the last enabled window
-    // has left the pipeline, about 56 cycles.
+    // has left the pipeline, under 60 cycles.
     reg  [6:0] gate_hold;
     wire       gclk;
 
@@ -127,53 +205,11 @@ module pimc_search #(
     );
 
     // ============================================================
-    // Word buffer
-    // ============================================================
-
-    // Words arrive in candidate order, four a period, and window T waits
-    // five periods for e[T], so the buffer holds five windows. Window T
-    // then sits at the far end, candidate 0 in the last place. The buffer
-    // has a gate of its own, opened by each arriving word, because a load
-    // enable on its 1,280 registers would cost a multiplexer for each.
-    wire buffer_clk;
-
-    pimc_clock_gate u_buffer_gate (
-        .clk         (clk),
-        .enable      (srch_valid & gate_open),
-        .test_enable (scan_en),
-        .gclk        (buffer_clk)
-    );
-
-    reg [63:0] buffer [0:DEPTH-1];
-    integer    w;
-
-    always @(posedge buffer_clk) begin
-        buffer[0] <= srch_data;
-        for (w = 1; w < DEPTH; w = w + 1) begin
-            buffer[w] <= buffer[w-1];
-        end
-    end
-
-    // ============================================================
-    // Local phase
-    // ============================================================
-
-    wire [9:0] phase_hot;
-
-    pimc_phase u_phase (
-        .clk         (clk),
-        .reset       (reset),
-        .seq_start   (1'b0),
-        .seq_running (seq_running),
-        .seq_phase   (seq_phase),
-        .phase_next  (),
-        .phase_hot   (phase_hot)
-    );
-
-    // ============================================================
     // Step control, on the ungated clock
     // ============================================================
 
+    // Step s takes stream A of candidate s for s < 4, as its word arrives,
+    // and stream B of candidate s - 4 after that.
     reg [7:0] step_hot;
     reg [2:0] step;
     integer   s;
@@ -188,7 +224,7 @@ module pimc_search #(
 
     wire step_on    = |step_hot;
     wire first_step = step_hot[0];
-    wire period_end = phase_hot[9];
+    wire stream_b   = |step_hot[7:4];
 
     // Enable in force in period T, delayed to period T + 5
     reg [4:0] enable_history;
@@ -229,136 +265,168 @@ module pimc_search #(
     end
 
     reg       valid_operand;
-    reg       valid_product;
-    reg       valid_dot;
+    reg       valid_sum;
     reg [2:0] index_operand;
-    reg [2:0] index_product;
-    reg [2:0] index_dot;
+    reg [2:0] index_sum;
 
     always @(posedge clk) begin
         if (reset | clear_apply) begin
             valid_operand <= 1'b0;
-            valid_product <= 1'b0;
-            valid_dot     <= 1'b0;
+            valid_sum     <= 1'b0;
         end else begin
             valid_operand <= issue;
-            valid_product <= valid_operand;
-            valid_dot     <= valid_product;
+            valid_sum     <= valid_operand;
         end
     end
 
     always @(posedge clk) begin
         index_operand <= step;
-        index_product <= index_operand;
-        index_dot     <= index_product;
+        index_sum     <= index_operand;
     end
 
     // ============================================================
     // Operands
     // ============================================================
 
-    // Step 2c + F takes stream F of candidate c. Candidate 3's second step
-    // comes after the next window's first word has moved it one place.
-    wire [63:0] word = ({64{step_hot[0] | step_hot[1]}} & buffer[DEPTH-1])
-                     | ({64{step_hot[2] | step_hot[3]}} & buffer[DEPTH-2])
-                     | ({64{step_hot[4] | step_hot[5]}} & buffer[DEPTH-3])
-                     | ({64{step_hot[6]}}                & buffer[DEPTH-4])
-                     | ({64{step_hot[7]}}                & buffer[DEPTH-3]);
+    // The B halves of the four words wait in a chain that moves at every
+    // step, so that the one due is always at its end. Links 1 and 3 hold
+    // them inverted, for the same reason as the delay stages.
+    wire hold_clk;
 
-    wire        stream_b = step_hot[1] | step_hot[3] | step_hot[5] | step_hot[7];
-    wire [31:0] stream   = stream_b ? word[31:0] : word[63:32];
+    pimc_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      ((step_on & gate_open) | reset),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    reg [31:0] hold [0:3];
+
+    always @(posedge hold_clk) begin
+        hold[0] <= srch_data[31:0];
+        hold[1] <= ~hold[0];
+        hold[2] <= ~hold[1];
+        hold[3] <= ~hold[2];
+    end
+
+    wire [31:0] stream = stream_b ? ~hold[3] : srch_data[63:32];
 
     reg signed [15:0] basis_i;
     reg signed [15:0] basis_q;
-    reg signed [15:0] error_i;
-    reg signed [15:0] error_q;
 
     always @(posedge gclk) begin
         basis_i <= stream[31:16];
         basis_q <= stream[15:0];
-        if (first_step) begin
-            error_i <= err_i;
-            error_q <= err_q;
-        end
+    end
+
+    // e[T] changes after phase 0 of T + 6, before the last steps. Each
+    // part is held twice, once for each multiplier that recodes it, to
+    // halve the load on the Booth digit selects.
+    wire error_clk;
+
+    pimc_clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      ((first_step & gate_open) | reset),
+        .test_enable (scan_en),
+        .gclk        (error_clk)
+    );
+
+    reg signed [15:0] error_i_first;
+    reg signed [15:0] error_i_second;
+    reg signed [15:0] error_q_first;
+    reg signed [15:0] error_q_second;
+
+    always @(posedge error_clk) begin
+        error_i_first  <= err_i;
+        error_i_second <= err_i;
+        error_q_first  <= err_q;
+        error_q_second <= err_q;
     end
 
     // ============================================================
-    // Products and the complex sums
+    // Products and accumulation
     // ============================================================
 
-    // conj(w) * e: F.I * e.I + F.Q * e.Q and F.I * e.Q - F.Q * e.I, with
-    // the last product negated in its tree
-    wire [DOT_WIDTH-1:0] ii_sum;
-    wire [DOT_WIDTH-1:0] ii_carry;
-    wire [DOT_WIDTH-1:0] qq_sum;
-    wire [DOT_WIDTH-1:0] qq_carry;
-    wire [DOT_WIDTH-1:0] iq_sum;
-    wire [DOT_WIDTH-1:0] iq_carry;
-    wire [DOT_WIDTH-1:0] qi_sum;
-    wire [DOT_WIDTH-1:0] qi_carry;
+    // conj(w) * e: F.I * e.I + F.Q * e.Q and F.I * e.Q - F.Q * e.I. The
+    // two products of a part and the accumulator they add to share one
+    // carry-save tree, at the width of the sum, so that the last stage is
+    // a single adder. Step s is in the tree one cycle after its operands
+    // and writes its accumulator one cycle later, and no other step of the
+    // window touches that accumulator in between.
+    localparam ROWS = 9;
 
-    pimc_product #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(DOT_WIDTH), .ADDEND(0)) u_product_ii (
-        .clk    (gclk),
+    wire [ACC_WIDTH-1:0] acc_i [0:7];
+    wire [ACC_WIDTH-1:0] acc_q [0:7];
+
+    wire [ACC_WIDTH-1:0] head_i = acc_i[index_operand];
+    wire [ACC_WIDTH-1:0] head_q = acc_q[index_operand];
+
+    wire [ROWS*SUM_WIDTH-1:0] rows_ii;
+    wire [ROWS*SUM_WIDTH-1:0] rows_qq;
+    wire [ROWS*SUM_WIDTH-1:0] rows_iq;
+    wire [ROWS*SUM_WIDTH-1:0] rows_qi;
+
+    pimc_booth_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(SUM_WIDTH)) u_rows_ii (
         .a      (basis_i),
-        .b      (error_i),
+        .b      (error_i_first),
         .negate (1'b0),
-        .addend ({DOT_WIDTH{1'b0}}),
-        .sum    (ii_sum),
-        .carry  (ii_carry)
+        .rows   (rows_ii)
     );
 
-    pimc_product #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(DOT_WIDTH), .ADDEND(0)) u_product_qq (
-        .clk    (gclk),
+    pimc_booth_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(SUM_WIDTH)) u_rows_qq (
         .a      (basis_q),
-        .b      (error_q),
+        .b      (error_q_first),
         .negate (1'b0),
-        .addend ({DOT_WIDTH{1'b0}}),
-        .sum    (qq_sum),
-        .carry  (qq_carry)
+        .rows   (rows_qq)
     );
 
-    pimc_product #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(DOT_WIDTH), .ADDEND(0)) u_product_iq (
-        .clk    (gclk),
+    pimc_booth_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(SUM_WIDTH)) u_rows_iq (
         .a      (basis_i),
-        .b      (error_q),
+        .b      (error_q_second),
         .negate (1'b0),
-        .addend ({DOT_WIDTH{1'b0}}),
-        .sum    (iq_sum),
-        .carry  (iq_carry)
+        .rows   (rows_iq)
     );
 
-    pimc_product #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(DOT_WIDTH), .ADDEND(0)) u_product_qi (
-        .clk    (gclk),
+    pimc_booth_rows #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(SUM_WIDTH)) u_rows_qi (
         .a      (basis_q),
-        .b      (error_i),
+        .b      (error_i_second),
         .negate (1'b1),
-        .addend ({DOT_WIDTH{1'b0}}),
-        .sum    (qi_sum),
-        .carry  (qi_carry)
+        .rows   (rows_qi)
     );
 
-    reg signed [DOT_WIDTH-1:0] dot_i;
-    reg signed [DOT_WIDTH-1:0] dot_q;
+    wire [SUM_WIDTH-1:0] tree_sum_i;
+    wire [SUM_WIDTH-1:0] tree_carry_i;
+    wire [SUM_WIDTH-1:0] tree_sum_q;
+    wire [SUM_WIDTH-1:0] tree_carry_q;
+
+    pimc_csa_tree #(.ROWS(2*ROWS+1), .WIDTH(SUM_WIDTH)) u_tree_i (
+        .rows  ({head_i[ACC_WIDTH-1], head_i, rows_qq, rows_ii}),
+        .sum   (tree_sum_i),
+        .carry (tree_carry_i)
+    );
+
+    pimc_csa_tree #(.ROWS(2*ROWS+1), .WIDTH(SUM_WIDTH)) u_tree_q (
+        .rows  ({head_q[ACC_WIDTH-1], head_q, rows_qi, rows_iq}),
+        .sum   (tree_sum_q),
+        .carry (tree_carry_q)
+    );
+
+    reg [SUM_WIDTH-1:0] sum_part_i;
+    reg [SUM_WIDTH-1:0] carry_part_i;
+    reg [SUM_WIDTH-1:0] sum_part_q;
+    reg [SUM_WIDTH-1:0] carry_part_q;
 
     always @(posedge gclk) begin
-        dot_i <= ii_sum + ii_carry + qq_sum + qq_carry;
-        dot_q <= iq_sum + iq_carry + qi_sum + qi_carry;
+        sum_part_i   <= tree_sum_i;
+        carry_part_i <= tree_carry_i;
+        sum_part_q   <= tree_sum_q;
+        carry_part_q <= tree_carry_q;
     end
 
-    // ============================================================
-    // Accumulators, on the ungated clock
-    // ============================================================
-
-    // Accumulator j = 2c + F; the .I and .Q parts of each
-    reg signed [ACC_WIDTH-1:0] acc_i [0:7];
-    reg signed [ACC_WIDTH-1:0] acc_q [0:7];
-
-    wire signed [ACC_WIDTH:0] acc_old_i = {acc_i[index_dot][ACC_WIDTH-1], acc_i[index_dot]};
-    wire signed [ACC_WIDTH:0] acc_old_q = {acc_q[index_dot][ACC_WIDTH-1], acc_q[index_dot]};
-    wire signed [ACC_WIDTH:0] dot_wide_i = {{(ACC_WIDTH+1-DOT_WIDTH){dot_i[DOT_WIDTH-1]}}, dot_i};
-    wire signed [ACC_WIDTH:0] dot_wide_q = {{(ACC_WIDTH+1-DOT_WIDTH){dot_q[DOT_WIDTH-1]}}, dot_q};
-    wire signed [ACC_WIDTH:0] sum_i = acc_old_i + dot_wide_i;
-    wire signed [ACC_WIDTH:0] sum_q = acc_old_q + dot_wide_q;
+    // Every accumulator and both dot products fit in 41 bits, so the tree
+    // keeps the sum exact.
+    wire [SUM_WIDTH-1:0] sum_i = sum_part_i + carry_part_i;
+    wire [SUM_WIDTH-1:0] sum_q = sum_part_q + carry_part_q;
 
     wire over_i = (sum_i[ACC_WIDTH] != sum_i[ACC_WIDTH-1]);
     wire over_q = (sum_q[ACC_WIDTH] != sum_q[ACC_WIDTH-1]);
@@ -366,19 +434,36 @@ module pimc_search #(
     wire [ACC_WIDTH-1:0] sat_i = over_i ? {sum_i[ACC_WIDTH], {(ACC_WIDTH-1){~sum_i[ACC_WIDTH]}}} : sum_i[ACC_WIDTH-1:0];
     wire [ACC_WIDTH-1:0] sat_q = over_q ? {sum_q[ACC_WIDTH], {(ACC_WIDTH-1){~sum_q[ACC_WIDTH]}}} : sum_q[ACC_WIDTH-1:0];
 
-    integer j;
+    // Accumulator 4F + c holds acc(c, F), its I and Q parts side by side.
+    // Each has its own gate, opened by its step, a clear or the reset, so
+    // all of them load from one shared bus and need no load enable.
+    wire                 acc_clear  = reset | clear_apply;
+    wire [ACC_WIDTH-1:0] acc_next_i = acc_clear ? {ACC_WIDTH{1'b0}} : sat_i;
+    wire [ACC_WIDTH-1:0] acc_next_q = acc_clear ? {ACC_WIDTH{1'b0}} : sat_q;
 
-    always @(posedge clk) begin
-        if (reset | clear_apply) begin
-            for (j = 0; j < 8; j = j + 1) begin
-                acc_i[j] <= {ACC_WIDTH{1'b0}};
-                acc_q[j] <= {ACC_WIDTH{1'b0}};
+    genvar a;
+    generate
+        for (a = 0; a < 8; a = a + 1) begin : g_acc
+            reg  [ACC_WIDTH-1:0] part_i;
+            reg  [ACC_WIDTH-1:0] part_q;
+            wire                 acc_clk;
+
+            pimc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((valid_sum & (index_sum == a)) | acc_clear),
+                .test_enable (scan_en),
+                .gclk        (acc_clk)
+            );
+
+            always @(posedge acc_clk) begin
+                part_i <= acc_next_i;
+                part_q <= acc_next_q;
             end
-        end else if (valid_dot) begin
-            acc_i[index_dot] <= sat_i;
-            acc_q[index_dot] <= sat_q;
+
+            assign acc_i[a] = part_i;
+            assign acc_q[a] = part_q;
         end
-    end
+    endgenerate
 
     // ============================================================
     // Commit of a window at the start of period T + 7
@@ -389,9 +474,9 @@ module pimc_search #(
     reg  commit_saturated;
     reg  [31:0] search_count;
 
-    wire step_saturated = valid_dot & (over_i | over_q);
-    wire last_write     = valid_dot & (index_dot == 3'd7);
-    wire first_write    = valid_dot & (index_dot == 3'd0);
+    wire step_saturated = valid_sum & (over_i | over_q);
+    wire last_write     = valid_sum & (index_sum == 3'd7);
+    wire first_write    = valid_sum & (index_sum == 3'd0);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -432,8 +517,8 @@ module pimc_search #(
     // Configuration answer
     // ============================================================
 
-    wire [2:0]  acc_index  = cfg_addr[5:3];
-    wire [ACC_WIDTH-1:0] acc_read = cfg_addr[2] ? acc_q[acc_index] : acc_i[acc_index];
+    wire [2:0]           acc_index = {cfg_addr[3], cfg_addr[5:4]};
+    wire [ACC_WIDTH-1:0] acc_read  = cfg_addr[2] ? acc_q[acc_index] : acc_i[acc_index];
 
     reg [7:0] search_high;
 
@@ -453,7 +538,7 @@ module pimc_search #(
         end else if (select_high) begin
             read_word = {24'd0, search_high};
         end else if (select_delay) begin
-            read_word = {21'd0, delay_live[cfg_addr[3:2]]};
+            read_word = {21'd0, delay_in_force[cfg_addr[3:2]]};
         end else if (select_acc) begin
             read_word = acc_read[31:0];
         end else begin

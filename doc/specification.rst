@@ -12,7 +12,7 @@ programmed delays, and subtracts the summed estimate from the receive stream.
 The chip carries eight instances, one per antenna branch of its 8T8R front end.
 
 The block is one flat level, salema_pimc, in ASAP7 at a core clock of
-1.2288 GHz. It holds NUM_CLUSTERS cluster engines (4 as built, 3 to 5
+1.2288 GHz. It holds NUM_CLUSTERS cluster engines (3 as built, 3 to 5
 allowed) and eight 256 x 64 single-port SRAMs (fakeram_256x64).
 
 One transmit sample arrives every ten core cycles, so every unit time-shares
@@ -28,8 +28,10 @@ NCO                       pimc_nco        24-bit phase accumulator, CORDIC sine 
                                           rotation of A and B
 History banks             pimc_hist       Eight SRAM banks of 2,048 samples, slot schedule,
                                           bank clock gates, window rotation, read bus
-Cluster engine (x N)      pimc_cluster    Cubic Farrow interpolation, 4-tap complex filter
-                                          of A and B, Farrow derivative, delay-locked loop
+Cluster engine (x N)      pimc_cluster    Cubic Farrow interpolation and 4-tap complex
+                                          filter of A and B, live delay and coefficients
+Loop engine               pimc_loop       Farrow derivative and delay-locked loop, shared
+                                          by the clusters one period each
 NLMS engine               pimc_nlms       Proportionate NLMS update of the coefficients
 Search correlator         pimc_search     Residual-to-basis correlation at four delays
 Canceller                 pimc_cancel     Estimate sum, subtraction, receive port registers
@@ -424,12 +426,16 @@ through two-flop synchronizers.
 9.4 Clock gating
 ----------------
 
-Each cluster engine and the search correlator have one clock gate. A gate
-is open while its unit is enabled, for 80 cycles after it is disabled (so
+Each cluster engine and the search correlator have one clock gate on their
+datapath. A gate is open while its unit is enabled, for 80 cycles after it is disabled (so
 the last unmasked window and its loop step complete), while the core is in reset and while
 scan_en is high. Configuration and live coefficient registers are on the
 ungated clock. A cluster disabled in period P is left out of the held sum of
-window P. Each bank has its own gate, open only in the cycles that access it.
+window P. Each bank has its own gate, open only in the cycles that access it. Wide
+registers that load rarely (the window bus register, the search
+accumulators and the search delay pipeline) sit behind gates of their own,
+each open during reset and while scan_en is high, in place of load
+multiplexers.
 
 9.5 Modes
 ---------
@@ -458,7 +464,7 @@ win_data[511:0]   pimc_hist     Window, slot s (bits 64s+63:64s) holds sample e 
 win_valid         pimc_hist     Window valid this cycle
 win_cluster[2:0]  pimc_hist     Cluster index of the window
 srch_data[63:0]   pimc_hist     Search word of window P - 5, valid in phase N + 4 + c
-                                (mod 10) of period P
+                                (mod 10) of period P, carried on win_data[63:0]
 srch_valid        pimc_hist     Search word valid this cycle
 srch_cand[1:0]    pimc_hist     Candidate of the search word
 est_i, est_q      pimc_cluster  y_k of window P, stable from phase 7 of period P + 3 to

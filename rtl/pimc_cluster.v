@@ -1,5 +1,5 @@
 // ============================================================
-// pimc_cluster.v  Cluster engine: Farrow, filter and delay loop
+// pimc_cluster.v  Cluster engine: Farrow, filter, delay and coefficients
 // ============================================================
 
 module pimc_cluster #(
@@ -24,20 +24,25 @@ module pimc_cluster #(
     output reg  [31:0]  cfg_rdata,
 
     input  wire         enable,
-    input  wire         dll_enable,
-    input  wire [3:0]   dll_step,
 
     input  wire [511:0] win_data,
     input  wire         win_valid,
     input  wire [2:0]   win_cluster,
-    input  wire [15:0]  err_i,
-    input  wire [15:0]  err_q,
-    input  wire         err_valid,
 
     output wire [10:0]  delay_d,
+    output wire [9:0]   delay_mu,
     output reg  [15:0]  est_i,
     output reg  [15:0]  est_q,
     output reg          dll_bound,
+
+    output wire         term_valid,
+    output wire [2:0]   term_index,
+    output wire [39:0]  term_quadratic,
+    output wire [93:0]  term_data,
+    input  wire         loop_commit,
+    input  wire         loop_up,
+    input  wire         loop_down,
+    input  wire [3:0]   loop_step,
 
     output wire         nlms_src_valid,
     output wire         nlms_src_enabled,
@@ -48,47 +53,27 @@ module pimc_cluster #(
     input  wire [2:0]   nlms_upd_cluster,
     input  wire [2:0]   nlms_upd_index,
     input  wire [37:0]  nlms_upd_delta,
-    input  wire         nlms_upd_commit
+    input  wire         nlms_upd_commit,
+    input  wire [2:0]   nlms_upd_commit_cluster
 );
 
     // ============================================================
     // Schedule constants
     // ============================================================
     // The window of period P arrives in phase INDEX + 4. Cluster 0 waits two
-    // cycles before its first regressor, so that its NLMS stream never
-    // overlaps the stream of the highest cluster in the period before.
+    // cycles before its first regressor, so that its NLMS and loop streams
+    // never overlap the streams of the highest cluster in the period before.
     // PHASE is the phase at which this cluster's pipeline runs, as if its
-    // window had arrived in phase PHASE + 4. The estimate of window P is
-    // ready in phase PHASE + 2 of P + 2 and waits for the fixed output
-    // phase. The derivative's sum over the coefficients runs from cycle
-    // C_START to C_END after the window.
-    localparam LOOP_PERIOD = (NUM_CLUSTERS > 4) ? NUM_CLUSTERS : 4;
+    // window had arrived in phase PHASE + 4.
     localparam LAG         = (INDEX == 0) ? 2 : 0;
     localparam PHASE       = INDEX + LAG;
     localparam TAIL_FIRST  = 9 - PHASE;
-    localparam C_START     = LAG + 16;
-    localparam C_END       = LAG + 31;
     localparam [4:0] BLOCK = 5'd4 + INDEX;
 
     // ============================================================
     // Sample schedule (ungated)
     // ============================================================
     wire period_end = seq_running & (seq_phase == 4'd9);
-
-    // Period index modulo the loop rotation, counted from period 0
-    reg [2:0] loop_slot;
-
-    always @(posedge clk) begin
-        if (reset | ~seq_running) begin
-            loop_slot <= 3'd0;
-        end else if (period_end) begin
-            if (loop_slot == LOOP_PERIOD - 1) begin
-                loop_slot <= 3'd0;
-            end else begin
-                loop_slot <= loop_slot + 3'd1;
-            end
-        end
-    end
 
     // ============================================================
     // Configuration registers (ungated)
@@ -107,10 +92,11 @@ module pimc_cluster #(
     reg         delay_mark;
     reg  [10:0] live_d;
     reg  [9:0]  live_mu;
-    reg  [17:0] coef_shadow [0:15];
-    reg  [17:0] coef_live   [0:15];
-    reg  [17:0] coef_pending [0:15];
+    reg  [17:0] coef_shadow   [0:15];
+    reg  [17:0] coef_live     [0:15];
+    reg  [17:0] coef_previous [0:15];
     reg  [15:0] coef_mark;
+    reg  [7:0]  adapted_pair;
 
     // Shadow values with this cycle's write merged in
     wire [10:0] delay_shadow_next;
@@ -156,13 +142,11 @@ module pimc_cluster #(
     wire results_discarded = cluster_applied | (|apply_history);
 
     // ------------------------------------------------------------
-    // Delay-locked loop result
+    // Delay-locked loop step
     // ------------------------------------------------------------
-    wire        loop_commit;
-    wire        loop_up;
-    wire        loop_down;
-    wire [3:0]  loop_step;
-
+    // The loop engine drives the direction and step of this cluster's
+    // window T through period T + 6 and loop_commit in its phase 9. The
+    // wrap and the bounds use D and mu in force in that period.
     wire signed [11:0] mu_moved = loop_up   ? ($signed({2'b00, live_mu}) + $signed({8'd0, loop_step})) :
                                   loop_down ? ($signed({2'b00, live_mu}) - $signed({8'd0, loop_step})) :
                                   $signed({2'b00, live_mu});
@@ -201,8 +185,9 @@ module pimc_cluster #(
         end
     end
 
-    wire loop_taken = loop_commit & ~results_discarded;
-    wire nlms_taken = nlms_upd_commit & (nlms_upd_cluster == INDEX) & ~results_discarded;
+    wire loop_taken  = loop_commit & ~results_discarded;
+    wire nlms_commit = nlms_upd_commit & (nlms_upd_commit_cluster == INDEX);
+    wire nlms_taken  = nlms_commit & ~results_discarded;
 
     // ------------------------------------------------------------
     // Delay register
@@ -240,13 +225,20 @@ module pimc_cluster #(
         end
     end
 
-    assign delay_d = live_d;
+    assign delay_d  = live_d;
+    assign delay_mu = live_mu;
 
     // ------------------------------------------------------------
     // Coefficient registers
     // ------------------------------------------------------------
-    // The NLMS deltas cross the strip, so they are registered here before
-    // the addition; the last one still lands before the commit in phase 9.
+    // The NLMS deltas of window T cross the strip, so they are registered
+    // here before the addition; they arrive from phase 7 of period T + 5 to
+    // phase 4 of T + 6. Each result goes straight into coef_live, and
+    // adapted_pair marks it. Until the commit in phase 9 of T + 6,
+    // coef_previous keeps the pair's value from T + 4, which is the value
+    // in force whenever the results are kept, so reads and the window sets
+    // take a marked pair from there. The commit clears the marks; an apply
+    // or a discarded commit restores the marked pairs.
     reg               delta_here;
     reg        [2:0]  delta_index;
     reg signed [18:0] delta_real;
@@ -278,17 +270,22 @@ module pimc_cluster #(
                                    (adapted_imag < -20'sd131072) ? 18'h20000 :
                                    adapted_imag[17:0];
 
+    // A delta from phase 7 on belongs to T + 5, where the apply at the
+    // start of T, still in apply_history, must not discard it.
+    wire delta_early     = seq_phase >= 4'd7;
+    wire delta_discarded = cluster_applied | (|apply_history[4:0]) | (apply_history[5] & ~delta_early);
+    wire delta_taken     = delta_here & ~delta_discarded;
+
     integer coef_n;
     integer previous_n;
-    integer derivative_n;
 
     always @(posedge clk) begin
         if (reset) begin
-            coef_mark <= 16'd0;
+            coef_mark    <= 16'd0;
+            adapted_pair <= 8'd0;
             for (coef_n = 0; coef_n < 16; coef_n = coef_n + 1) begin
-                coef_shadow[coef_n]  <= 18'd0;
-                coef_live[coef_n]    <= 18'd0;
-                coef_pending[coef_n] <= 18'd0;
+                coef_shadow[coef_n] <= 18'd0;
+                coef_live[coef_n]   <= 18'd0;
             end
         end else begin
             if (cfg_apply) begin
@@ -296,19 +293,20 @@ module pimc_cluster #(
             end else begin
                 coef_mark <= coef_mark | coef_write;
             end
+            if (cluster_applied | nlms_commit) begin
+                adapted_pair <= 8'd0;
+            end else if (delta_taken) begin
+                adapted_pair[delta_index] <= 1'b1;
+            end
             for (coef_n = 0; coef_n < 16; coef_n = coef_n + 1) begin
                 coef_shadow[coef_n] <= coef_shadow_next[coef_n];
-                if (cluster_applied) begin
-                    if (coef_applied[coef_n]) begin
-                        coef_live[coef_n] <= coef_shadow_next[coef_n];
-                    end
-                end else if (nlms_taken) begin
-                    coef_live[coef_n] <= coef_pending[coef_n];
+                if (coef_applied[coef_n]) begin
+                    coef_live[coef_n] <= coef_shadow_next[coef_n];
+                end else if (adapted_pair[coef_n / 2] & (cluster_applied | (nlms_commit & ~nlms_taken))) begin
+                    coef_live[coef_n] <= coef_previous[coef_n];
+                end else if (delta_taken & (delta_index == coef_n / 2)) begin
+                    coef_live[coef_n] <= (coef_n % 2 == 0) ? adapted_real_sat : adapted_imag_sat;
                 end
-            end
-            if (delta_here) begin
-                coef_pending[{delta_index, 1'b0}] <= adapted_real_sat;
-                coef_pending[{delta_index, 1'b1}] <= adapted_imag_sat;
             end
         end
     end
@@ -316,7 +314,7 @@ module pimc_cluster #(
     // ------------------------------------------------------------
     // Configuration response
     // ------------------------------------------------------------
-    wire [17:0] coef_read  = coef_live[coef_number];
+    wire [17:0] coef_read  = adapted_pair[coef_number[3:1]] ? coef_previous[coef_number] : coef_live[coef_number];
     wire [31:0] read_value = delay_select ? {6'd0, live_mu, 5'd0, live_d} : {{14{coef_read[17]}}, coef_read};
 
     always @(posedge clk) begin
@@ -376,7 +374,6 @@ module pimc_cluster #(
     reg  [447:0] window_samples;
     reg  [9:0]   window_mu;
     reg          window_enable;
-    reg          window_derivative;
 
     always @(posedge gated_clk) begin
         if (window_turn) begin
@@ -386,13 +383,11 @@ module pimc_cluster #(
 
     always @(posedge gated_clk) begin
         if (reset) begin
-            window_mu         <= 10'd0;
-            window_enable     <= 1'b0;
-            window_derivative <= 1'b0;
+            window_mu     <= 10'd0;
+            window_enable <= 1'b0;
         end else if (window_arrives) begin
-            window_mu         <= live_mu;
-            window_enable     <= enable;
-            window_derivative <= loop_slot == INDEX;
+            window_mu     <= live_mu;
+            window_enable <= enable;
         end
     end
 
@@ -476,15 +471,12 @@ module pimc_cluster #(
     wire [31:0] pair_plus2   = stream_b ? word_plus2[31:0]  : word_plus2[63:32];
 
     // Stage flags, numbered by the lane cycle they belong to
-    reg        stage_valid      [1:6];
-    reg  [2:0] stage_index      [1:6];
-    reg        stage_enable     [1:6];
-    reg        stage_derivative [1:3];
-    reg  [9:0] stage_mu         [1:5];
+    reg        stage_valid  [1:6];
+    reg  [2:0] stage_index  [1:6];
+    reg        stage_enable [1:6];
+    reg  [9:0] stage_mu     [1:5];
 
     integer stage_n;
-    integer flag_n;
-    integer age_n;
 
     always @(posedge gated_clk) begin
         if (reset) begin
@@ -493,25 +485,18 @@ module pimc_cluster #(
                 stage_index[stage_n]  <= 3'd0;
                 stage_enable[stage_n] <= 1'b0;
             end
-            for (stage_n = 1; stage_n <= 3; stage_n = stage_n + 1) begin
-                stage_derivative[stage_n] <= 1'b0;
-            end
             for (stage_n = 1; stage_n <= 5; stage_n = stage_n + 1) begin
                 stage_mu[stage_n] <= 10'd0;
             end
         end else begin
-            stage_valid[1]      <= issue_valid;
-            stage_index[1]      <= issue_index;
-            stage_enable[1]     <= window_enable;
-            stage_derivative[1] <= window_derivative & issue_valid;
-            stage_mu[1]         <= window_mu;
+            stage_valid[1]  <= issue_valid;
+            stage_index[1]  <= issue_index;
+            stage_enable[1] <= window_enable;
+            stage_mu[1]     <= window_mu;
             for (stage_n = 2; stage_n <= 6; stage_n = stage_n + 1) begin
                 stage_valid[stage_n]  <= stage_valid[stage_n-1];
                 stage_index[stage_n]  <= stage_index[stage_n-1];
                 stage_enable[stage_n] <= stage_enable[stage_n-1];
-            end
-            for (stage_n = 2; stage_n <= 3; stage_n = stage_n + 1) begin
-                stage_derivative[stage_n] <= stage_derivative[stage_n-1];
             end
             for (stage_n = 2; stage_n <= 5; stage_n = stage_n + 1) begin
                 stage_mu[stage_n] <= stage_mu[stage_n-1];
@@ -519,40 +504,52 @@ module pimc_cluster #(
         end
     end
 
-    wire signed [20:0] slope_real;
-    wire signed [20:0] slope_imag;
+    wire signed [29:0] first_step_real;
+    wire signed [29:0] first_step_imag;
+    wire signed [19:0] quadratic_real;
+    wire signed [19:0] quadratic_imag;
     wire signed [16:0] linear_real;
     wire signed [16:0] linear_imag;
     wire signed [15:0] value_real;
     wire signed [15:0] value_imag;
 
     pimc_farrow u_farrow_real (
-        .clk      (gated_clk),
-        .u_minus1 (pair_minus1[31:16]),
-        .u_zero   (pair_zero[31:16]),
-        .u_plus1  (pair_plus1[31:16]),
-        .u_plus2  (pair_plus2[31:16]),
-        .mu_step1 (stage_mu[1]),
-        .mu_step2 (stage_mu[3]),
-        .mu_step3 (stage_mu[5]),
-        .slope    (slope_real),
-        .linear   (linear_real),
-        .value    (value_real)
+        .clk        (gated_clk),
+        .u_minus1   (pair_minus1[31:16]),
+        .u_zero     (pair_zero[31:16]),
+        .u_plus1    (pair_plus1[31:16]),
+        .u_plus2    (pair_plus2[31:16]),
+        .mu_step1   (stage_mu[1]),
+        .mu_step2   (stage_mu[3]),
+        .mu_step3   (stage_mu[5]),
+        .first_step (first_step_real),
+        .quadratic  (quadratic_real),
+        .linear     (linear_real),
+        .value      (value_real)
     );
 
     pimc_farrow u_farrow_imag (
-        .clk      (gated_clk),
-        .u_minus1 (pair_minus1[15:0]),
-        .u_zero   (pair_zero[15:0]),
-        .u_plus1  (pair_plus1[15:0]),
-        .u_plus2  (pair_plus2[15:0]),
-        .mu_step1 (stage_mu[1]),
-        .mu_step2 (stage_mu[3]),
-        .mu_step3 (stage_mu[5]),
-        .slope    (slope_imag),
-        .linear   (linear_imag),
-        .value    (value_imag)
+        .clk        (gated_clk),
+        .u_minus1   (pair_minus1[15:0]),
+        .u_zero     (pair_zero[15:0]),
+        .u_plus1    (pair_plus1[15:0]),
+        .u_plus2    (pair_plus2[15:0]),
+        .mu_step1   (stage_mu[1]),
+        .mu_step2   (stage_mu[3]),
+        .mu_step3   (stage_mu[5]),
+        .first_step (first_step_imag),
+        .quadratic  (quadratic_imag),
+        .linear     (linear_imag),
+        .value      (value_imag)
     );
+
+    // Derivative terms of regressor j for the loop engine: the flags and
+    // C2 in stage 1, X and C1 in stage 3, four cycles ahead of its filter
+    // operands.
+    assign term_valid     = stage_valid[1];
+    assign term_index     = stage_index[1];
+    assign term_quadratic = {quadratic_real, quadratic_imag};
+    assign term_data      = {first_step_real, linear_real, first_step_imag, linear_imag};
 
     // ============================================================
     // Coefficients of the window
@@ -560,13 +557,15 @@ module pimc_cluster #(
     // A window's filter runs in the next period and, for late regressors,
     // the one after. coef_previous holds the set of the period before,
     // coef_tail the set of two periods before for those late regressors.
-    reg [17:0] coef_previous [0:15];
-    reg [17:0] coef_tail     [0:15];
+    // A marked pair keeps its value, which is the one in force.
+    reg [17:0] coef_tail [0:15];
 
     always @(posedge gated_clk) begin
         if (period_end) begin
             for (previous_n = 0; previous_n < 16; previous_n = previous_n + 1) begin
-                coef_previous[previous_n] <= coef_live[previous_n];
+                if (~adapted_pair[previous_n / 2]) begin
+                    coef_previous[previous_n] <= coef_live[previous_n];
+                end
             end
         end
     end
@@ -597,8 +596,8 @@ module pimc_cluster #(
     endgenerate
 
     wire [35:0] window_coef_pair = window_coef[stage_index[6]];
-    wire [17:0] window_coef_real = window_coef_pair[35:18];
-    wire [17:0] window_coef_imag = window_coef_pair[17:0];
+    wire signed [17:0] window_coef_real = window_coef_pair[35:18];
+    wire signed [17:0] window_coef_imag = window_coef_pair[17:0];
 
     // ============================================================
     // Filter
@@ -608,57 +607,55 @@ module pimc_cluster #(
     // into P + 2), with the coefficients and enable of period P. PHASE is
     // INDEX for clusters 1 to 4 and 2 for cluster 0, so that consecutive
     // periods' streams, whose clusters are T mod N and T + 1 mod N, never
-    // overlap for N up to 5.
+    // overlap for N up to 5. The loop engine takes the coefficients of its
+    // window from the same stream.
     //
-    // In the idle slot at phase PHASE of period T + 5 the loop borrows the
-    // imaginary products and accumulator: with c = dy and x = (e.Q, e.I),
-    // c.I x.Q + c.Q x.I is z = e.I dy.I + e.Q dy.Q.
-    wire        loop_slot_turn;
-    wire signed [15:0] dy_real_value;
-    wire signed [15:0] dy_imag_value;
-
+    // The complex products take three multipliers: with k1 = c.I (x.I +
+    // x.Q), k2 = x.Q (c.I + c.Q) and k3 = x.I (c.Q - c.I), the real part is
+    // k1 - k2 and the imaginary part k1 + k3. The operands are zero between
+    // regressors, so the products are too and the accumulators run freely.
+    // k1 comes a cycle after k2 and k3, because x.I + x.Q would lengthen the
+    // Farrow's last stage.
     reg  signed [15:0] filter_x_real;
     reg  signed [15:0] filter_x_imag;
     reg  signed [17:0] filter_c_real;
     reg  signed [17:0] filter_c_imag;
+    reg  signed [18:0] filter_c_sum;
+    reg  signed [18:0] filter_c_difference;
     reg                filter_valid;
     reg  [2:0]         filter_index;
     reg                filter_enable;
-    reg                filter_loop;
-    reg                filter_error_valid;
+
+    wire signed [18:0] window_coef_sum        = window_coef_real + window_coef_imag;
+    wire signed [18:0] window_coef_difference = window_coef_imag - window_coef_real;
 
     always @(posedge gated_clk) begin
-        if (reset) begin
-            filter_x_real <= 16'sd0;
-            filter_x_imag <= 16'sd0;
-            filter_c_real <= 18'sd0;
-            filter_c_imag <= 18'sd0;
-        end else if (loop_slot_turn) begin
-            filter_x_real <= err_q;
-            filter_x_imag <= err_i;
-            filter_c_real <= dy_real_value;
-            filter_c_imag <= dy_imag_value;
-        end else if (stage_valid[6]) begin
-            filter_x_real <= value_real;
-            filter_x_imag <= value_imag;
-            filter_c_real <= window_coef_real;
-            filter_c_imag <= window_coef_imag;
+        if (reset | ~stage_valid[6]) begin
+            filter_x_real       <= 16'sd0;
+            filter_x_imag       <= 16'sd0;
+            filter_c_real       <= 18'sd0;
+            filter_c_imag       <= 18'sd0;
+            filter_c_sum        <= 19'sd0;
+            filter_c_difference <= 19'sd0;
+        end else begin
+            filter_x_real       <= value_real;
+            filter_x_imag       <= value_imag;
+            filter_c_real       <= window_coef_real;
+            filter_c_imag       <= window_coef_imag;
+            filter_c_sum        <= window_coef_sum;
+            filter_c_difference <= window_coef_difference;
         end
     end
 
     always @(posedge gated_clk) begin
         if (reset) begin
-            filter_valid       <= 1'b0;
-            filter_index       <= 3'd0;
-            filter_enable      <= 1'b0;
-            filter_loop        <= 1'b0;
-            filter_error_valid <= 1'b0;
+            filter_valid  <= 1'b0;
+            filter_index  <= 3'd0;
+            filter_enable <= 1'b0;
         end else begin
-            filter_valid       <= stage_valid[6];
-            filter_index       <= stage_index[6];
-            filter_enable      <= stage_enable[6];
-            filter_loop        <= loop_slot_turn;
-            filter_error_valid <= err_valid;
+            filter_valid  <= stage_valid[6];
+            filter_index  <= stage_index[6];
+            filter_enable <= stage_enable[6];
         end
     end
 
@@ -668,126 +665,110 @@ module pimc_cluster #(
     assign nlms_src_x       = {filter_x_real, filter_x_imag};
     assign nlms_src_c       = {filter_c_real, filter_c_imag};
 
-    // Products c.I x.I, -c.Q x.Q, c.I x.Q and c.Q x.I
-    wire [39:0] real_real_sum;
-    wire [39:0] real_real_carry;
-    wire [39:0] imag_imag_sum;
-    wire [39:0] imag_imag_carry;
-    wire [39:0] real_imag_sum;
-    wire [39:0] real_imag_carry;
-    wire [39:0] imag_real_sum;
-    wire [39:0] imag_real_carry;
+    // Operands of k1
+    reg signed [17:0] shared_c;
+    reg signed [16:0] shared_x;
 
-    pimc_product #(.A_WIDTH(18), .B_WIDTH(16), .WIDTH(40)) u_filter_rr (
-        .clk    (gated_clk),
-        .a      (filter_c_real),
-        .b      (filter_x_real),
-        .negate (1'b0),
-        .addend (40'd0),
-        .sum    (real_real_sum),
-        .carry  (real_real_carry)
-    );
+    always @(posedge gated_clk) begin
+        shared_c <= filter_c_real;
+        shared_x <= filter_x_real + filter_x_imag;
+    end
 
-    pimc_product #(.A_WIDTH(18), .B_WIDTH(16), .WIDTH(40)) u_filter_ii (
+    // Products -k2, k3 and, a cycle later, k1; the sum of 8 complex
+    // products stays below 2^36, so 38 bits hold it exactly
+    wire [37:0] quadrature_sum;
+    wire [37:0] quadrature_carry;
+    wire [37:0] in_phase_sum;
+    wire [37:0] in_phase_carry;
+    wire [37:0] shared_sum;
+    wire [37:0] shared_carry;
+
+    pimc_product #(.A_WIDTH(19), .B_WIDTH(16), .WIDTH(38)) u_filter_q (
         .clk    (gated_clk),
-        .a      (filter_c_imag),
+        .a      (filter_c_sum),
         .b      (filter_x_imag),
         .negate (1'b1),
-        .addend (40'd0),
-        .sum    (imag_imag_sum),
-        .carry  (imag_imag_carry)
+        .addend (38'd0),
+        .sum    (quadrature_sum),
+        .carry  (quadrature_carry)
     );
 
-    pimc_product #(.A_WIDTH(18), .B_WIDTH(16), .WIDTH(40)) u_filter_ri (
+    pimc_product #(.A_WIDTH(19), .B_WIDTH(16), .WIDTH(38)) u_filter_i (
         .clk    (gated_clk),
-        .a      (filter_c_real),
-        .b      (filter_x_imag),
-        .negate (1'b0),
-        .addend (40'd0),
-        .sum    (real_imag_sum),
-        .carry  (real_imag_carry)
-    );
-
-    pimc_product #(.A_WIDTH(18), .B_WIDTH(16), .WIDTH(40)) u_filter_ir (
-        .clk    (gated_clk),
-        .a      (filter_c_imag),
+        .a      (filter_c_difference),
         .b      (filter_x_real),
         .negate (1'b0),
-        .addend (40'd0),
-        .sum    (imag_real_sum),
-        .carry  (imag_real_carry)
+        .addend (38'd0),
+        .sum    (in_phase_sum),
+        .carry  (in_phase_carry)
     );
 
-    reg product_valid;
+    pimc_product #(.A_WIDTH(17), .B_WIDTH(18), .WIDTH(38)) u_filter_shared (
+        .clk    (gated_clk),
+        .a      (shared_x),
+        .b      (shared_c),
+        .negate (1'b0),
+        .addend (38'd0),
+        .sum    (shared_sum),
+        .carry  (shared_carry)
+    );
+
     reg product_first;
     reg product_last;
-    reg product_loop;
-    reg product_error_valid;
+    reg shared_last;
 
     always @(posedge gated_clk) begin
         if (reset) begin
-            product_valid       <= 1'b0;
-            product_first       <= 1'b0;
-            product_last        <= 1'b0;
-            product_loop        <= 1'b0;
-            product_error_valid <= 1'b0;
+            product_first <= 1'b0;
+            product_last  <= 1'b0;
+            shared_last   <= 1'b0;
         end else begin
-            product_valid       <= filter_valid;
-            product_first       <= filter_index == 3'd0;
-            product_last        <= filter_valid & (filter_index == 3'd7);
-            product_loop        <= filter_loop;
-            product_error_valid <= filter_error_valid;
+            product_first <= filter_valid & (filter_index == 3'd0);
+            product_last  <= filter_valid & (filter_index == 3'd7);
+            shared_last   <= product_last;
         end
     end
 
     // Accumulators
-    reg [39:0] acc_real;
-    reg [39:0] acc_imag;
+    reg [37:0] acc_real;
+    reg [37:0] acc_imag;
 
-    wire [39:0] acc_real_base = product_first ? 40'd0 : acc_real;
-    wire [39:0] acc_imag_base = (product_first | product_loop) ? 40'd0 : acc_imag;
+    wire [37:0] acc_real_base = product_first ? 38'd0 : acc_real;
+    wire [37:0] acc_imag_base = product_first ? 38'd0 : acc_imag;
 
     always @(posedge gated_clk) begin
-        if (product_valid) begin
-            acc_real <= acc_real_base + real_real_sum + real_real_carry + imag_imag_sum + imag_imag_carry;
-        end
-        if (product_valid | product_loop) begin
-            acc_imag <= acc_imag_base + real_imag_sum + real_imag_carry + imag_real_sum + imag_real_carry;
-        end
+        acc_real <= acc_real_base + shared_sum + shared_carry + quadrature_sum + quadrature_carry;
+        acc_imag <= acc_imag_base + shared_sum + shared_carry + in_phase_sum + in_phase_carry;
     end
 
     reg estimate_ready;
-    reg loop_ready;
-    reg loop_error_valid;
 
     always @(posedge gated_clk) begin
         if (reset) begin
-            estimate_ready   <= 1'b0;
-            loop_ready       <= 1'b0;
-            loop_error_valid <= 1'b0;
+            estimate_ready <= 1'b0;
         end else begin
-            estimate_ready   <= product_last;
-            loop_ready       <= product_loop;
-            loop_error_valid <= product_error_valid;
+            estimate_ready <= shared_last;
         end
     end
 
     // y = sat16(rnd(acc, 16))
-    wire signed [24:0] acc_real_rounded = ($signed(acc_real[39:15]) + 25'sd1) >>> 1;
-    wire signed [24:0] acc_imag_rounded = ($signed(acc_imag[39:15]) + 25'sd1) >>> 1;
-    wire [15:0] estimate_real = (acc_real_rounded > 25'sd32767)  ? 16'h7FFF :
-                                (acc_real_rounded < -25'sd32768) ? 16'h8000 :
+    wire signed [22:0] acc_real_rounded = ($signed(acc_real[37:15]) + 23'sd1) >>> 1;
+    wire signed [22:0] acc_imag_rounded = ($signed(acc_imag[37:15]) + 23'sd1) >>> 1;
+    wire [15:0] estimate_real = (acc_real_rounded > 23'sd32767)  ? 16'h7FFF :
+                                (acc_real_rounded < -23'sd32768) ? 16'h8000 :
                                 acc_real_rounded[15:0];
-    wire [15:0] estimate_imag = (acc_imag_rounded > 25'sd32767)  ? 16'h7FFF :
-                                (acc_imag_rounded < -25'sd32768) ? 16'h8000 :
+    wire [15:0] estimate_imag = (acc_imag_rounded > 23'sd32767)  ? 16'h7FFF :
+                                (acc_imag_rounded < -23'sd32768) ? 16'h8000 :
                                 acc_imag_rounded[15:0];
 
-    // The estimate of window P waits in estimate_hold through period P + 2
-    // and is driven from phase 7 of P + 3.
+    // The estimate of window P is ready in phase PHASE + 3 of P + 2 and is
+    // driven from phase 7 of P + 3. It waits in estimate_hold, except in a
+    // cluster whose estimate is ready only after phase 6, where the next
+    // one cannot overwrite it in time.
+    localparam EARLY_ESTIMATE = (PHASE + 3 <= 6);
+
     reg [15:0] estimate_done_real;
     reg [15:0] estimate_done_imag;
-    reg [15:0] estimate_hold_real;
-    reg [15:0] estimate_hold_imag;
 
     wire estimate_turn = seq_running & (seq_phase == 4'd6);
 
@@ -795,292 +776,41 @@ module pimc_cluster #(
         if (reset) begin
             estimate_done_real <= 16'd0;
             estimate_done_imag <= 16'd0;
-            estimate_hold_real <= 16'd0;
-            estimate_hold_imag <= 16'd0;
-            est_i              <= 16'd0;
-            est_q              <= 16'd0;
-        end else begin
-            if (estimate_ready) begin
-                estimate_done_real <= estimate_real;
-                estimate_done_imag <= estimate_imag;
+        end else if (estimate_ready) begin
+            estimate_done_real <= estimate_real;
+            estimate_done_imag <= estimate_imag;
+        end
+    end
+
+    generate
+        if (EARLY_ESTIMATE) begin : g_hold
+            reg [15:0] estimate_hold_real;
+            reg [15:0] estimate_hold_imag;
+
+            always @(posedge gated_clk) begin
+                if (reset) begin
+                    estimate_hold_real <= 16'd0;
+                    estimate_hold_imag <= 16'd0;
+                    est_i              <= 16'd0;
+                    est_q              <= 16'd0;
+                end else if (estimate_turn) begin
+                    estimate_hold_real <= estimate_done_real;
+                    estimate_hold_imag <= estimate_done_imag;
+                    est_i              <= estimate_hold_real;
+                    est_q              <= estimate_hold_imag;
+                end
             end
-            if (estimate_turn) begin
-                estimate_hold_real <= estimate_done_real;
-                estimate_hold_imag <= estimate_done_imag;
-                est_i              <= estimate_hold_real;
-                est_q              <= estimate_hold_imag;
-            end
-        end
-    end
-
-    // ============================================================
-    // Derivative
-    // ============================================================
-    // For the loop's window the lanes give g2 and C1 of each interpolant.
-    // Two multipliers then form g1 and d (two interpolants a cycle), and
-    // later dy = sum c_j d_j over sixteen cycles: the even issue of a pair
-    // adds c.I d.I - c.Q d.Q to dy.I, the odd one c.I d.Q + c.Q d.I to dy.Q.
-    reg [5:0] derivative_time;
-
-    always @(posedge gated_clk) begin
-        if (reset) begin
-            derivative_time <= 6'd0;
-        end else if (window_arrives & (loop_slot == INDEX)) begin
-            derivative_time <= 6'd1;
-        end else if (derivative_time == C_END) begin
-            derivative_time <= 6'd0;
-        end else if (derivative_time != 6'd0) begin
-            derivative_time <= derivative_time + 6'd1;
-        end
-    end
-
-    // Coefficients of the loop's window, taken at the end of its period
-    reg [17:0] coef_derivative [0:15];
-
-    always @(posedge gated_clk) begin
-        if (period_end & (derivative_time != 6'd0) & (derivative_time <= 6'd6)) begin
-            for (derivative_n = 0; derivative_n < 16; derivative_n = derivative_n + 1) begin
-                coef_derivative[derivative_n] <= coef_live[derivative_n];
-            end
-        end
-    end
-
-    reg [15:0] d_real [0:7];
-    reg [15:0] d_imag [0:7];
-
-    wire       sum_turn    = (derivative_time >= C_START) & (derivative_time <= C_END);
-    wire [5:0] sum_offset  = derivative_time - C_START;
-    wire [2:0] sum_index   = sum_offset[3:1];
-    wire       sum_odd     = sum_offset[0];
-
-    wire [17:0] sum_coef_real = coef_derivative[{sum_index, 1'b0}];
-    wire [17:0] sum_coef_imag = coef_derivative[{sum_index, 1'b1}];
-
-    // Multiplier operands
-    reg  [20:0] derivative_a0;
-    reg  [20:0] derivative_a1;
-    reg  [15:0] derivative_b0;
-    reg  [15:0] derivative_b1;
-    reg  [33:0] derivative_addend0;
-    reg  [33:0] derivative_addend1;
-    reg         derivative_negate1;
-
-    wire signed [33:0] linear_real_wide = linear_real;
-    wire signed [33:0] linear_imag_wide = linear_imag;
-
-    // d = sat16(rnd(g1, 1)) = sat16((mu g2 + 1024 C1 + 1536) >>> 11)
-    always @(posedge gated_clk) begin
-        if (stage_derivative[3]) begin
-            derivative_a0      <= slope_real;
-            derivative_a1      <= slope_imag;
-            derivative_b0      <= {6'd0, stage_mu[3]};
-            derivative_b1      <= {6'd0, stage_mu[3]};
-            derivative_addend0 <= (linear_real_wide <<< 10) + 34'sd1536;
-            derivative_addend1 <= (linear_imag_wide <<< 10) + 34'sd1536;
-            derivative_negate1 <= 1'b0;
-        end else if (sum_turn) begin
-            derivative_a0      <= {{3{sum_coef_real[17]}}, sum_coef_real};
-            derivative_a1      <= {{3{sum_coef_imag[17]}}, sum_coef_imag};
-            derivative_b0      <= sum_odd ? d_imag[sum_index] : d_real[sum_index];
-            derivative_b1      <= sum_odd ? d_real[sum_index] : d_imag[sum_index];
-            derivative_addend0 <= 34'd0;
-            derivative_addend1 <= 34'd0;
-            derivative_negate1 <= ~sum_odd;
-        end
-    end
-
-    // Multiplier stage flags: operands, carry-save, product
-    reg       derivative_slope_valid   [0:2];
-    reg       derivative_sum_valid     [0:2];
-    reg [2:0] derivative_index         [0:2];
-    reg       derivative_odd           [0:2];
-    reg       derivative_first         [0:2];
-    reg       derivative_last          [0:2];
-
-    always @(posedge gated_clk) begin
-        if (reset) begin
-            for (flag_n = 0; flag_n <= 2; flag_n = flag_n + 1) begin
-                derivative_slope_valid[flag_n] <= 1'b0;
-                derivative_sum_valid[flag_n]   <= 1'b0;
-                derivative_index[flag_n]       <= 3'd0;
-                derivative_odd[flag_n]         <= 1'b0;
-                derivative_first[flag_n]       <= 1'b0;
-                derivative_last[flag_n]        <= 1'b0;
-            end
-        end else begin
-            derivative_slope_valid[0] <= stage_derivative[3];
-            derivative_sum_valid[0]   <= sum_turn & ~stage_derivative[3];
-            derivative_index[0]       <= stage_derivative[3] ? stage_index[3] : sum_index;
-            derivative_odd[0]         <= sum_odd;
-            derivative_first[0]       <= sum_index == 3'd0;
-            derivative_last[0]        <= derivative_time == C_END;
-            for (flag_n = 1; flag_n <= 2; flag_n = flag_n + 1) begin
-                derivative_slope_valid[flag_n] <= derivative_slope_valid[flag_n-1];
-                derivative_sum_valid[flag_n]   <= derivative_sum_valid[flag_n-1];
-                derivative_index[flag_n]       <= derivative_index[flag_n-1];
-                derivative_odd[flag_n]         <= derivative_odd[flag_n-1];
-                derivative_first[flag_n]       <= derivative_first[flag_n-1];
-                derivative_last[flag_n]        <= derivative_last[flag_n-1];
-            end
-        end
-    end
-
-    wire [33:0] derivative_sum0;
-    wire [33:0] derivative_carry0;
-    wire [33:0] derivative_sum1;
-    wire [33:0] derivative_carry1;
-
-    pimc_product #(.A_WIDTH(21), .B_WIDTH(16), .WIDTH(34), .ADDEND(1)) u_derivative0 (
-        .clk    (gated_clk),
-        .a      (derivative_a0),
-        .b      (derivative_b0),
-        .negate (1'b0),
-        .addend (derivative_addend0),
-        .sum    (derivative_sum0),
-        .carry  (derivative_carry0)
-    );
-
-    pimc_product #(.A_WIDTH(21), .B_WIDTH(16), .WIDTH(34), .ADDEND(1)) u_derivative1 (
-        .clk    (gated_clk),
-        .a      (derivative_a1),
-        .b      (derivative_b1),
-        .negate (derivative_negate1),
-        .addend (derivative_addend1),
-        .sum    (derivative_sum1),
-        .carry  (derivative_carry1)
-    );
-
-    reg signed [33:0] derivative_product0;
-    reg signed [33:0] derivative_product1;
-
-    always @(posedge gated_clk) begin
-        derivative_product0 <= derivative_sum0 + derivative_carry0;
-        derivative_product1 <= derivative_sum1 + derivative_carry1;
-    end
-
-    // Interpolant derivatives d
-    wire signed [22:0] d_real_shifted = derivative_product0[33:11];
-    wire signed [22:0] d_imag_shifted = derivative_product1[33:11];
-    wire [15:0] d_real_sat = (d_real_shifted > 23'sd32767)  ? 16'h7FFF :
-                             (d_real_shifted < -23'sd32768) ? 16'h8000 :
-                             d_real_shifted[15:0];
-    wire [15:0] d_imag_sat = (d_imag_shifted > 23'sd32767)  ? 16'h7FFF :
-                             (d_imag_shifted < -23'sd32768) ? 16'h8000 :
-                             d_imag_shifted[15:0];
-
-    always @(posedge gated_clk) begin
-        if (derivative_slope_valid[2]) begin
-            d_real[derivative_index[2]] <= d_real_sat;
-            d_imag[derivative_index[2]] <= d_imag_sat;
-        end
-    end
-
-    // dy accumulators
-    reg  [39:0] dy_acc_real;
-    reg  [39:0] dy_acc_imag;
-    wire [39:0] derivative_product0_wide = {{6{derivative_product0[33]}}, derivative_product0};
-    wire [39:0] derivative_product1_wide = {{6{derivative_product1[33]}}, derivative_product1};
-
-    always @(posedge gated_clk) begin
-        if (derivative_sum_valid[2] & ~derivative_odd[2]) begin
-            dy_acc_real <= (derivative_first[2] ? 40'd0 : dy_acc_real) + derivative_product0_wide + derivative_product1_wide;
-        end
-        if (derivative_sum_valid[2] & derivative_odd[2]) begin
-            dy_acc_imag <= (derivative_first[2] ? 40'd0 : dy_acc_imag) + derivative_product0_wide + derivative_product1_wide;
-        end
-    end
-
-    reg dy_ready;
-
-    always @(posedge gated_clk) begin
-        if (reset) begin
-            dy_ready <= 1'b0;
-        end else begin
-            dy_ready <= derivative_sum_valid[2] & derivative_last[2];
-        end
-    end
-
-    wire signed [24:0] dy_real_rounded = ($signed(dy_acc_real[39:15]) + 25'sd1) >>> 1;
-    wire signed [24:0] dy_imag_rounded = ($signed(dy_acc_imag[39:15]) + 25'sd1) >>> 1;
-
-    reg signed [15:0] dy_real;
-    reg signed [15:0] dy_imag;
-
-    always @(posedge gated_clk) begin
-        if (reset) begin
-            dy_real <= 16'sd0;
-            dy_imag <= 16'sd0;
-        end else if (dy_ready) begin
-            dy_real <= (dy_real_rounded > 25'sd32767)  ? 16'sh7FFF :
-                       (dy_real_rounded < -25'sd32768) ? 16'sh8000 :
-                       dy_real_rounded[15:0];
-            dy_imag <= (dy_imag_rounded > 25'sd32767)  ? 16'sh7FFF :
-                       (dy_imag_rounded < -25'sd32768) ? 16'sh8000 :
-                       dy_imag_rounded[15:0];
-        end
-    end
-
-    assign dy_real_value = dy_real;
-    assign dy_imag_value = dy_imag;
-
-    // ============================================================
-    // Delay-locked loop
-    // ============================================================
-    // loop_age[i] marks a window of this cluster, i + 1 periods old, whose
-    // loop acts (derivative turn, cluster and loop enabled in its period).
-    // The product with e[T] runs at age 5 and the result commits at the end
-    // of age 6, the last cycle of period T + 6.
-    reg       loop_new;
-    reg [3:0] loop_new_step;
-    reg [5:0] loop_age;
-    reg [3:0] loop_step_age [0:5];
-    reg       z_positive;
-    reg       z_negative;
-    reg       z_error_valid;
-
-    always @(posedge gated_clk) begin
-        if (reset) begin
-            loop_new      <= 1'b0;
-            loop_new_step <= 4'd0;
-            loop_age      <= 6'd0;
-            for (age_n = 0; age_n <= 5; age_n = age_n + 1) begin
-                loop_step_age[age_n] <= 4'd0;
-            end
-        end else begin
-            if (window_arrives) begin
-                loop_new      <= (loop_slot == INDEX) & enable & dll_enable;
-                loop_new_step <= dll_step;
-            end else if (period_end) begin
-                loop_new <= 1'b0;
-            end
-            if (period_end) begin
-                loop_age         <= {loop_age[4:0], loop_new};
-                loop_step_age[0] <= loop_new_step;
-                for (age_n = 1; age_n <= 5; age_n = age_n + 1) begin
-                    loop_step_age[age_n] <= loop_step_age[age_n-1];
+        end else begin : g_direct
+            always @(posedge gated_clk) begin
+                if (reset) begin
+                    est_i <= 16'd0;
+                    est_q <= 16'd0;
+                end else if (estimate_turn) begin
+                    est_i <= estimate_done_real;
+                    est_q <= estimate_done_imag;
                 end
             end
         end
-    end
-
-    assign loop_slot_turn = loop_age[4] & seq_running & (seq_phase == PHASE);
-
-    // Sign of z = e.I dy.I + e.Q dy.Q
-    always @(posedge gated_clk) begin
-        if (reset) begin
-            z_positive    <= 1'b0;
-            z_negative    <= 1'b0;
-            z_error_valid <= 1'b0;
-        end else if (loop_ready) begin
-            z_positive    <= ~acc_imag[39] & (acc_imag != 40'd0);
-            z_negative    <= acc_imag[39];
-            z_error_valid <= loop_error_valid;
-        end
-    end
-
-    assign loop_commit = period_end & loop_age[5] & z_error_valid;
-    assign loop_up     = z_positive;
-    assign loop_down   = z_negative;
-    assign loop_step   = loop_step_age[5];
+    endgenerate
 
 endmodule

@@ -11,13 +11,16 @@ module pimc_farrow (
     input  wire [9:0]         mu_step1,
     input  wire [9:0]         mu_step2,
     input  wire [9:0]         mu_step3,
-    output wire signed [20:0] slope,
+    output wire signed [29:0] first_step,
+    output wire signed [19:0] quadratic,
     output wire signed [16:0] linear,
     output wire signed [15:0] value
 );
 
     // The samples enter in cycle 0 and value leaves in cycle 6, one
-    // interpolant a cycle. slope (g2) and linear (C1) belong to cycle 3.
+    // interpolant a cycle. quadratic (C2) belongs to cycle 1, first_step
+    // (mu C3 + 1024 C2 + 512) and linear (C1) to cycle 3; they feed the
+    // loop's derivative.
     // Each step folds its rounding constant and the next coefficient into
     // the product's addend row, because C + rnd(p, k) = floor((p +
     // 2^(k-1) + C * 2^k) / 2^k).
@@ -68,34 +71,22 @@ module pimc_farrow (
     );
 
     reg signed [16:0] c1_1;
-    reg signed [20:0] c2_1;
     reg signed [15:0] u0_1;
     reg signed [29:0] x_2;
     reg signed [16:0] c1_2;
-    reg signed [20:0] c2_2;
     reg signed [15:0] u0_2;
 
     always @(posedge clk) begin
         c1_1 <= c1_0;
-        c2_1 <= c2_0 + 21'sd1;
         u0_1 <= u0_0;
         x_2  <= step1_sum + step1_carry;
         c1_2 <= c1_1;
-        c2_2 <= c2_1;
         u0_2 <= u0_1;
     end
 
-    // ------------------------------------------------------------
-    // Derivative slope: g2 = 2 C2 + rnd(3 mu C3, 10)
-    // ------------------------------------------------------------
-    // With X = mu C3 + 1024 C2 + 512 from step 1, g2 = floor(3X / 1024) - C2 - 1,
-    // so the derivative needs no product of its own here. c2_2 holds C2 + 1.
-    wire signed [31:0] x_wide      = x_2;
-    wire signed [31:0] c2_wide     = c2_2;
-    wire signed [31:0] slope_total = x_wide + (x_wide <<< 1) - (c2_wide <<< 10);
-
-    assign slope  = slope_total[30:10];
-    assign linear = c1_2;
+    assign quadratic  = c2_0;
+    assign first_step = x_2;
+    assign linear     = c1_2;
 
     // ------------------------------------------------------------
     // Step 2: h1 = C1 + rnd(mu * h2, 10)

@@ -27,25 +27,31 @@ module pimc_nlms #(
     output reg  [2:0]                 upd_cluster,
     output reg  [2:0]                 upd_index,
     output reg  [37:0]                upd_delta,
-    output reg                        upd_commit
+    output reg                        upd_commit,
+    output reg  [2:0]                 upd_commit_cluster,
+
+    input  wire [31:0]                loop_dy,
+    output wire                       loop_z_positive,
+    output wire                       loop_z_negative
 );
 
     // ------------------------------------------------------------
     // Update interface
     // ------------------------------------------------------------
-    // The deltas of window T are driven in phases 0 to 7 of period T + 6,
-    // one coefficient a cycle in the order j = 0 to 7, upd_delta = {dI, dQ},
-    // each rnd(p, R) clamped to 19 bits, with upd_cluster = T mod N held
-    // through the period. The cluster adds each delta to its live
-    // coefficient with sat18 and holds the result. upd_commit is high in
-    // phase 9, and the cluster moves all eight results into its live
-    // coefficients at the end of that cycle. The source stream of window T
-    // comes from cluster T mod N in period T + 1, as the cluster sends it.
+    // The deltas of window T are driven from phase 6 of period T + 5 to
+    // phase 3 of T + 6, one coefficient a cycle in the order j = 0 to 7,
+    // upd_delta = {dI, dQ}, each rnd(p, R) clamped to 19 bits, with
+    // upd_cluster = T mod N held from the first. The cluster adds each
+    // delta to its live coefficient with sat18. upd_commit is high in
+    // phase 9 of T + 6 with upd_commit_cluster, and the results take effect
+    // at the end of that cycle. The source stream of window T comes from
+    // cluster T mod N in period T + 1, as the cluster sends it.
 
     localparam N     = NUM_CLUSTERS;
-    localparam SLOTS = 5;
+    localparam SLOTS = 4;
 
-    wire period_end = seq_running & (seq_phase == 4'd9);
+    wire period_end   = seq_running & (seq_phase == 4'd9);
+    wire update_latch = seq_running & (seq_phase == 4'd1);
 
     // ============================================================
     // Period bookkeeping
@@ -89,6 +95,8 @@ module pimc_nlms #(
     reg  [2:0] stream_slot;
     reg  [15:0] stream_delta;
 
+    // Slot of the window of the period before, which this period both
+    // captures and, for the window four periods older, reads
     wire [2:0]  stream_slot_next = (period_slot == 3'd0) ? SLOTS - 1 : period_slot - 3'd1;
     wire [2:0]  source = stream_active ? stream_cluster : served_cluster;
     // Source buses padded to eight clusters, so that every index is in range
@@ -100,8 +108,10 @@ module pimc_nlms #(
 
     wire        source_valid = valid_all[source];
     wire [2:0]  source_index = index_all[3*source +: 3];
-    wire        stream_start = ~stream_active & source_valid & (source_index == 3'd0);
-    wire        take = source_valid & (stream_active | (source_index == 3'd0));
+    // Only an enabled window is followed. A disabled cluster's clock gate
+    // can close in the middle of its stream, which then never ends.
+    wire        stream_start = ~stream_active & source_valid & (source_index == 3'd0) & enabled_all[source];
+    wire        take = stream_active ? source_valid : stream_start;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -153,8 +163,9 @@ module pimc_nlms #(
     // ============================================================
     // Window storage
     // ============================================================
-    // Five windows are held, slot = T mod 5, from their source stream to
-    // the update in T + 5 and T + 6.
+    // Four windows are held, slot = T mod 4, from their source stream in
+    // T + 1 to the update in T + 5. In T + 5 the stream of window T + 4
+    // refills the slot; each regressor is read before it is overwritten.
     reg [31:0] store_x      [0:SLOTS*8-1];
     reg [4:0]  store_lo_a   [0:SLOTS*8-1];
     reg        store_act    [0:SLOTS-1];
@@ -292,8 +303,8 @@ module pimc_nlms #(
             end
         end else begin
             // A window whose cluster sends nothing is never acted on
-            if (period_end) begin
-                store_act[period_slot] <= 1'b0;
+            if (update_latch) begin
+                store_act[stream_slot_next] <= 1'b0;
             end
             if (stream_start) begin
                 store_act[stream_slot_next]     <= enable_before & enabled_all[source];
@@ -312,12 +323,13 @@ module pimc_nlms #(
     // ============================================================
     // Update
     // ============================================================
-    // In phase 5 of T + 5 the error and the window's data are latched;
-    // the regressors are read in phases 6 to 9 and 0 to 3, and each
-    // delta is driven four cycles after its read.
-    wire update_latch = seq_running & (seq_phase == 4'd5);
+    // In phase 1 of T + 5 the error and the window's data are latched;
+    // the regressors are read in phases 2 to 9, and each delta is driven
+    // four cycles after its read. The product slot of phase 2 is idle and
+    // serves the delay-locked loop: with dy of its window T in place of x,
+    // p.I is z = e.I dy.I + e.Q dy.Q, in p_real in phase 4.
 
-    // Data of the window in this period's slot
+    // Data of the window in the slot read this period
     integer slot_n;
     integer read_n;
     reg       slot_act;
@@ -333,7 +345,7 @@ module pimc_nlms #(
         slot_lo_s    = 5'd0;
         slot_lo_px   = 6'd0;
         for (slot_n = 0; slot_n < SLOTS; slot_n = slot_n + 1) begin
-            if (period_slot == slot_n) begin
+            if (stream_slot_next == slot_n) begin
                 slot_act     = store_act[slot_n];
                 slot_cluster = store_cluster[slot_n];
                 slot_step    = store_step[slot_n];
@@ -368,7 +380,7 @@ module pimc_nlms #(
         end else begin
             if (update_latch) begin
                 read_act     <= slot_act & err_valid;
-                read_slot    <= period_slot;
+                read_slot    <= stream_slot_next;
                 read_cluster <= slot_cluster;
                 read_base    <= {4'd0, slot_step} + {3'd0, slot_lo_s} + {2'd0, slot_lo_px};
                 read_count   <= 4'd8;
@@ -424,6 +436,9 @@ module pimc_nlms #(
         if (read_turn) begin
             fetch_x_real <= x_read[31:16];
             fetch_x_imag <= x_read[15:0];
+        end else if (update_latch) begin
+            fetch_x_real <= loop_dy[31:16];
+            fetch_x_imag <= loop_dy[15:0];
         end
     end
 
@@ -509,6 +524,10 @@ module pimc_nlms #(
         p_imag <= product_ri_sum + product_ri_carry + product_ir_sum + product_ir_carry;
     end
 
+    // Sign of the loop's z
+    assign loop_z_positive = ~p_real[33] & (p_real != 34'sd0);
+    assign loop_z_negative = p_real[33];
+
     // rnd(p, R) = floor((floor(p / 2^(R-1)) + 1) / 2) for R >= 1; any
     // R - 1 above 33 leaves only the sign, which rounds to zero.
     wire [5:0]         pre_shift    = (total_shift == 6'd0) ? 6'd0 : ((total_shift > 6'd34) ? 6'd33 : total_shift - 6'd1);
@@ -527,28 +546,30 @@ module pimc_nlms #(
                                (imag_rounded < -34'sd262144) ? 19'h40000 :
                                imag_rounded[18:0];
 
-    // Outputs
-    wire output_latch = seq_running & (seq_phase == 4'd9);
-
+    // Outputs; the commit of window T waits through T + 6
     reg commit_act;
 
     always @(posedge clk) begin
         if (reset) begin
-            upd_valid   <= 1'b0;
-            upd_index   <= 3'd0;
-            upd_delta   <= 38'd0;
-            upd_cluster <= 3'd0;
-            upd_commit  <= 1'b0;
-            commit_act  <= 1'b0;
+            upd_valid          <= 1'b0;
+            upd_index          <= 3'd0;
+            upd_delta          <= 38'd0;
+            upd_cluster        <= 3'd0;
+            upd_commit         <= 1'b0;
+            upd_commit_cluster <= 3'd0;
+            commit_act         <= 1'b0;
         end else begin
             upd_valid <= total_valid;
             if (total_valid) begin
                 upd_index <= total_index;
                 upd_delta <= {real_clamped, imag_clamped};
             end
-            if (output_latch) begin
+            if (total_valid & (total_index == 3'd0)) begin
                 upd_cluster <= read_cluster;
-                commit_act  <= read_act;
+            end
+            if (period_end) begin
+                upd_commit_cluster <= read_cluster;
+                commit_act         <= read_act;
             end
             upd_commit <= commit_act & seq_running & (seq_phase == 4'd8);
         end

@@ -3,7 +3,7 @@
 // ============================================================
 
 module salema_pimc #(
-    parameter NUM_CLUSTERS = 4
+    parameter NUM_CLUSTERS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -274,25 +274,39 @@ module salema_pimc #(
     );
 
     // ============================================================
-    // Cluster engines and NLMS
+    // Cluster engines, NLMS and delay-locked loop
     // ============================================================
 
-    wire [16*N-1:0] est_i;
-    wire [16*N-1:0] est_q;
-    wire [15:0]     err_i;
-    wire [15:0]     err_q;
-    wire            err_valid;
+    wire [16*N-1:0]  est_i;
+    wire [16*N-1:0]  est_q;
+    wire [15:0]      err_i;
+    wire [15:0]      err_q;
+    wire             err_valid;
 
-    wire [N-1:0]    nlms_src_valid;
-    wire [N-1:0]    nlms_src_enabled;
-    wire [3*N-1:0]  nlms_src_index;
-    wire [32*N-1:0] nlms_src_x;
-    wire [36*N-1:0] nlms_src_c;
-    wire            nlms_upd_valid;
-    wire [2:0]      nlms_upd_cluster;
-    wire [2:0]      nlms_upd_index;
-    wire [37:0]     nlms_upd_delta;
-    wire            nlms_upd_commit;
+    wire [N-1:0]     nlms_src_valid;
+    wire [N-1:0]     nlms_src_enabled;
+    wire [3*N-1:0]   nlms_src_index;
+    wire [32*N-1:0]  nlms_src_x;
+    wire [36*N-1:0]  nlms_src_c;
+    wire             nlms_upd_valid;
+    wire [2:0]       nlms_upd_cluster;
+    wire [2:0]       nlms_upd_index;
+    wire [37:0]      nlms_upd_delta;
+    wire             nlms_upd_commit;
+    wire [2:0]       nlms_upd_commit_cluster;
+
+    wire [10*N-1:0]  cluster_mu;
+    wire [N-1:0]     term_valid;
+    wire [3*N-1:0]   term_index;
+    wire [40*N-1:0]  term_quadratic;
+    wire [94*N-1:0]  term_data;
+    wire [N-1:0]     loop_commit;
+    wire             loop_up;
+    wire             loop_down;
+    wire [3:0]       loop_step;
+    wire [31:0]      loop_dy;
+    wire             loop_z_positive;
+    wire             loop_z_negative;
 
     genvar k;
     generate
@@ -314,18 +328,22 @@ module salema_pimc #(
                 .cfg_error        (resp_error[3+k]),
                 .cfg_rdata        (resp_rdata[32*(3+k)+:32]),
                 .enable           (cluster_enable[k]),
-                .dll_enable       (dll_enable),
-                .dll_step         (dll_step),
                 .win_data         (win_data),
                 .win_valid        (win_valid),
                 .win_cluster      (win_cluster),
-                .err_i            (err_i),
-                .err_q            (err_q),
-                .err_valid        (err_valid),
                 .delay_d          (cluster_delay[11*k+:11]),
+                .delay_mu         (cluster_mu[10*k+:10]),
                 .est_i            (est_i[16*k+:16]),
                 .est_q            (est_q[16*k+:16]),
                 .dll_bound        (dll_bound[k]),
+                .term_valid       (term_valid[k]),
+                .term_index       (term_index[3*k+:3]),
+                .term_quadratic   (term_quadratic[40*k+:40]),
+                .term_data        (term_data[94*k+:94]),
+                .loop_commit      (loop_commit[k]),
+                .loop_up          (loop_up),
+                .loop_down        (loop_down),
+                .loop_step        (loop_step),
                 .nlms_src_valid   (nlms_src_valid[k]),
                 .nlms_src_enabled (nlms_src_enabled[k]),
                 .nlms_src_index   (nlms_src_index[3*k+:3]),
@@ -335,7 +353,8 @@ module salema_pimc #(
                 .nlms_upd_cluster (nlms_upd_cluster),
                 .nlms_upd_index   (nlms_upd_index),
                 .nlms_upd_delta   (nlms_upd_delta),
-                .nlms_upd_commit  (nlms_upd_commit)
+                .nlms_upd_commit  (nlms_upd_commit),
+                .nlms_upd_commit_cluster (nlms_upd_commit_cluster)
             );
         end
     endgenerate
@@ -361,7 +380,37 @@ module salema_pimc #(
         .upd_cluster      (nlms_upd_cluster),
         .upd_index        (nlms_upd_index),
         .upd_delta        (nlms_upd_delta),
-        .upd_commit       (nlms_upd_commit)
+        .upd_commit       (nlms_upd_commit),
+        .upd_commit_cluster (nlms_upd_commit_cluster),
+        .loop_dy          (loop_dy),
+        .loop_z_positive  (loop_z_positive),
+        .loop_z_negative  (loop_z_negative)
+    );
+
+    pimc_loop #(.NUM_CLUSTERS(N)) u_loop (
+        .clk              (clk),
+        .reset            (core_reset),
+        .seq_running      (seq_running),
+        .seq_phase        (seq_phase),
+        .cluster_enable   (cluster_enable),
+        .dll_enable       (dll_enable),
+        .dll_step         (dll_step),
+        .win_valid        (win_valid),
+        .win_cluster      (win_cluster),
+        .cluster_mu       (cluster_mu),
+        .term_valid       (term_valid),
+        .term_index       (term_index),
+        .term_quadratic   (term_quadratic),
+        .term_data        (term_data),
+        .src_c            (nlms_src_c),
+        .err_valid        (err_valid),
+        .z_dy             (loop_dy),
+        .z_positive       (loop_z_positive),
+        .z_negative       (loop_z_negative),
+        .loop_commit      (loop_commit),
+        .loop_up          (loop_up),
+        .loop_down        (loop_down),
+        .loop_step        (loop_step)
     );
 
     // ============================================================

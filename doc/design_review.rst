@@ -49,9 +49,11 @@ The findings of the first review are listed in the table below.
        the update rings at large steps.
      - Moderate
      - A commit is used from the next window read. The capture-to-use
-       delay is seven periods and the largest stable step is m = 3
-       (specification, 7.2); the model has the same delay.
-     - test=workload at m = 3
+       delay is seven periods and the model has the same delay. The
+       largest step stable for every gain floor is m = 4; m = 3 needs
+       DELTA of at least 4096 (specification, 7.2).
+     - test=workload at m = 3 with DELTA = 4096 (it diverged with small
+       DELTA, which set the stated limit); the other runs use m = 4
    * - DR-4
      - At normal back-off most samples fall in envelope segment 0.
      - Moderate

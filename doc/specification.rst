@@ -323,7 +323,10 @@ is therefore seven periods. Each coefficient is updated once every N periods,
 with one update of delay for N = 4 and 5 and two for N = 3.
 
 The leading-one shifts bound the effective step between 2^-m / 2 and
-4 * 2^-m. The largest stable step is m = 3; m below 3 is not supported.
+4 * 2^-m. The largest step that is stable for every gain floor is m = 4.
+m = 3 is stable only with DELTA of 4096 or more: with DELTA of 1 or 256 it
+diverged in the model and in the RTL alike (bench run workload, which runs
+m = 3 with DELTA = 4096). m below 3 is not supported.
 
 7.3 Search correlator
 ---------------------

@@ -1,0 +1,18 @@
+# ============================================================
+# tools.mk  The tools behind each flow step, and their options
+# ============================================================
+
+# Synthesis
+SYNTH           := gatesyn
+SYNTH_FLAGS     :=
+SYNTH_SCRIPT    := tools/synth.tcl
+
+# Placement and routing; a stage script is its only argument
+PNR             := laypnr
+PNR_FLAGS       := -exit
+
+# Simulation
+SIM             := poppy
+
+# Equivalence of a netlist with the RTL
+EQUIV_SCRIPT    := tools/eqcheck.sh

@@ -76,39 +76,44 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # ------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------
-set_input_delay  {*}$core_edge -max 5000 $scan_inputs
-set_input_delay  {*}$core_edge -min 0    $scan_inputs
+# The chains carry no data while scan_en is low, and the shift mode times
+# them: their inputs are held low here, and their outputs are not timed.
+set_case_analysis 0 $scan_inputs
 set_output_delay {*}$core_edge -max 5000 $scan_outputs
 set_output_delay {*}$core_edge -min 0    $scan_outputs
-
-# The chains carry no data while scan_en is low, and the shift mode times them.
-set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
 
 # ------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------
-# rst_n is asynchronous and enters the core only through pimc_reset_sync, so
-# only its wire to the first stage is bounded, to one core period.
+# The resets are asynchronous and enter their domains only through
+# pimc_reset_sync. Each is launched at its clock's edge, so that the timer
+# follows it, and the bound of one period on its wire to the first stage
+# replaces the clock relation.
+set_input_delay  {*}$core_edge 0 [get_ports rst_n]
+set_input_delay  {*}$apb_edge  0 [get_ports presetn]
+
+# rst_n is asynchronous to clk: bounded to one core period, no hold check.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asynchronous and enters the APB side only through pimc_reset_sync,
-# so only its wire to the first stage is bounded, to one APB period.
+# presetn is asynchronous to pclk: bounded to one APB period, no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # ------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------
-# APB to core: the four-phase request with its held address and write data.
-# The core reads the held words only after the request has passed its
-# two-stage synchronizer, so one core period bounds the skew between them.
+# APB to core: the four-phase request (u_apb.req into u_regs.u_req_sync) and
+# the address, data and strobes that u_apb holds while it is high. The core
+# takes the held words only after the request has passed both stages, so one
+# core period bounds the skew between them.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Core to APB: the acknowledge with its held read data, the core-in-reset
-# flag and the interrupt status, each into a synchronizer or held until one
-# has passed. One core period keeps them as tight as the other direction.
+# Core to APB: the acknowledge (into u_apb.u_ack_sync) with the answer that
+# u_regs holds while it is high, the core-in-reset flag (into
+# u_core_reset_sync) and the interrupt status (into u_irq_sync). One core
+# period keeps them as tight as the other direction.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

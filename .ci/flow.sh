@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# ============================================================
+# flow.sh  Synthesis through placement, with its checks, for CI
+# ============================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# ------------------------------------------------------------
+# Environment
+# ------------------------------------------------------------
+if [ -z "${HOME:-}" ] || [ ! -w "${HOME:-/nonexistent}" ]; then
+    export HOME=$(mktemp -d)
+fi
+export TMPDIR=/tmp
+
+missing=()
+command -v make    >/dev/null || missing+=(make)
+command -v tclsh   >/dev/null || missing+=(tcl)
+command -v python3 >/dev/null || missing+=(python3)
+if [ ${#missing[@]} -gt 0 ]; then
+    apt-get update -qq && apt-get install -y -qq "${missing[@]}" || exit 1
+fi
+for tool in gatesyn laypnr eqcheck signoff; do
+    command -v "$tool" >/dev/null || { echo "flow: $tool is not installed"; exit 1; }
+done
+
+threads=${FLOW_THREADS:-4}
+passed=0
+failed=0
+step() {
+    local name=$1
+    shift
+    echo "---- $name"
+    if "$@"; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+        return 0
+    fi
+    echo "FAIL $name"
+    failed=$((failed + 1))
+    return 1
+}
+
+# ------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------
+# Placement fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+if step synthesis make synth THREADS="$threads" \
+    && step floorplan make floorplan THREADS="$threads" \
+    && step placement make place THREADS="$threads"; then
+
+    # The proof runs beside the other checks, which need little of the machine.
+    proof_log=build/salema_pimc/logs/eqcheck.out
+    make eqcheck THREADS="$threads" > "$proof_log" 2>&1 &
+    proof=$!
+
+    step early-signoff make early
+    step floorplan-check make check-floorplan THREADS="$threads"
+
+    # The floorplan check must also fail on a damaged design.
+    echo "---- floorplan-check-faults"
+    if make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
+        REPORTS=build/salema_pimc/reports/faults > /dev/null 2>&1; then
+        echo "FAIL floorplan-check-faults: the check passed a damaged design"
+        failed=$((failed + 1))
+    else
+        echo "PASS floorplan-check-faults"
+        passed=$((passed + 1))
+    fi
+
+    echo "---- equivalence"
+    wait "$proof"
+    proof_status=$?
+    cat "$proof_log"
+    if [ "$proof_status" -eq 0 ]; then
+        echo "PASS equivalence"
+        passed=$((passed + 1))
+    else
+        echo "FAIL equivalence"
+        failed=$((failed + 1))
+    fi
+fi
+
+echo "flow: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

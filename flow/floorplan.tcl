@@ -1,0 +1,180 @@
+# ============================================================
+# floorplan.tcl  Outline, bank row, pins and taps
+# ============================================================
+
+source $::env(FLOW_SETTINGS)
+source [file dirname [info script]]/plan.tcl
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+file mkdir $results $reports
+set_thread_count $thread_count
+
+# ------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [corner_libs SS] {
+    read_liberty $lib
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design $design_top
+read_sdc $::env(FLOW_SDC)
+source $rc_script
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+# The core holds the synthesized cells and the banks at the starting
+# utilization, as a rectangle four times as wide as it is tall.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
+}
+set site_w     [to_um [$site getWidth]]
+set site_h     [to_um [$site getHeight]]
+set core_area  [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_h     [expr {round(sqrt($core_area / $core_aspect) / $site_h) * $site_h}]
+set core_w     [expr {round($core_aspect * $core_h / $site_w) * $site_w}]
+set die_w      [expr {$core_w + 2 * $core_margin_x}]
+set die_h      [expr {$core_h + 2 * $core_margin_y}]
+
+# The synthesized area stays with the database, so that later checks can
+# hold the outline to the starting utilization.
+odb::dbDoubleProperty_create $block synthesized_area_um2 [expr {$cell_area + $macro_area}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]]
+source $tracks_script
+
+set core    [$block getCoreArea]
+set core_x1 [to_um [$core xMin]]
+set core_y1 [to_um [$core yMin]]
+set core_x2 [to_um [$core xMax]]
+set core_y2 [to_um [$core yMax]]
+
+# ------------------------------------------------------------
+# Bank row
+# ------------------------------------------------------------
+# Eight banks in one row against the north edge, as four mirrored pairs. In
+# each pair the pin edges (all on the west side of the master) face a shared
+# channel, and neighbouring pairs abut back to back.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $bank_pattern [$inst getName]]} {
+        regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+        lappend banks [list $index $inst]
+    }
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != $bank_count} {
+    error "found [llength $banks] banks, expected $bank_count"
+}
+
+set master    [[lindex $banks 0 1] getMaster]
+set bank_w    [to_um [$master getWidth]]
+set bank_h    [to_um [$master getHeight]]
+set pair_w    [expr {2 * $bank_w + $bank_channel}]
+set row_w     [expr {$bank_count / 2 * $pair_w}]
+
+# M4 pin rows repeat every 48 nm, so the row's y stays on that grid and
+# every pin meets a track.
+set pin_grid  0.048
+set row_y     [expr {floor(($core_y2 - $bank_h) / $pin_grid) * $pin_grid}]
+set row_x     [expr {$core_x1 + round(($core_w - $row_w) / 2 / $site_w) * $site_w}]
+
+foreach entry $banks {
+    lassign $entry index inst
+    set pair [expr {$index / 2}]
+    set x    [expr {$row_x + $pair * $pair_w}]
+    if {$index % 2 == 0} {
+        set orient MY
+    } else {
+        set x [expr {$x + $bank_w + $bank_channel}]
+        set orient R0
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------
+# Taps and keep-outs
+# ------------------------------------------------------------
+# tapcell cuts the rows under each bank and its halo, so the halo is a
+# keep-out for every standard cell, and the channels keep rows of
+# bank_channel less two halos.
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+lassign [unit_regions $block $macro_halo] regions members
+
+# A pin span is the region's width, widened about its middle to at least
+# four vertical tracks a pin.
+proc span_of {regions group pins} {
+    lassign [dict get $regions $group] x1 y1 x2 y2
+    set least [expr {4 * 0.048 * [llength $pins]}]
+    if {$x2 - $x1 < $least} {
+        set middle [expr {($x1 + $x2) / 2}]
+        set x1 [expr {$middle - $least / 2}]
+        set x2 [expr {$middle + $least / 2}]
+    }
+    return "[format %.3f $x1]-[format %.3f $x2]"
+}
+
+set transmit [get_ports {tx_valid tx_i[*] tx_q[*]}]
+set receive  [get_ports {rx_in_valid rx_in_i[*] rx_in_q[*] rx_out_valid rx_out_i[*] rx_out_q[*]}]
+set west     [get_ports {clk rst_n pclk presetn paddr[*] psel penable pwrite pwdata[*]
+                         pstrb[*] pprot[*] prdata[*] pready pslverr irq scan_en}]
+
+set_io_pin_constraint -pin_names $transmit -region top:[span_of $regions transmit $transmit]
+set_io_pin_constraint -pin_names $receive  -region bottom:[span_of $regions middle $receive]
+set_io_pin_constraint -pin_names $west     -region left:*
+
+# Each chain's ports sit at the height of the band that its chain serves.
+set band_h [expr {$die_h / $scan_chain_count}]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set y1 [expr {$die_h - ($chain + 1) * $band_h}]
+    set y2 [expr {$die_h - $chain * $band_h}]
+    set_io_pin_constraint -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]] \
+        -region left:[format %.3f $y1]-[format %.3f $y2]
+}
+
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
+
+# ------------------------------------------------------------
+# Results
+# ------------------------------------------------------------
+set report [open $reports/floorplan.rpt w]
+puts $report [format "%-22s %10.1f um2" "standard cells" $cell_area]
+puts $report [format "%-22s %10.1f um2" "banks" $macro_area]
+puts $report [format "%-22s %10.3f x %.3f um" "core" $core_w $core_h]
+puts $report [format "%-22s %10.3f x %.3f um" "die" $die_w $die_h]
+puts $report [format "%-22s %10.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+puts $report [format "%-22s %10.3f x %.3f um at %.3f %.3f" "bank row" $row_w $bank_h $row_x $row_y]
+dict for {group box} $regions {
+    puts $report [format "%-22s %s" "region $group" [lmap value $box { format %.1f $value }]]
+}
+close $report
+
+write_db $results/2_1_floorplan.odb

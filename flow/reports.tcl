@@ -1,0 +1,83 @@
+# ============================================================
+# reports.tcl  Timing, Vt mix and utilization reports
+# ============================================================
+
+# Threshold flavour of a standard cell, from its master's suffix.
+proc vt_of {master} {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+        return [dict get {R RVT L LVT SL SLVT} $flavour]
+    }
+    return other
+}
+
+proc report_vt_mix {block file} {
+    set counts {RVT 0 LVT 0 SLVT 0 other 0}
+    set total 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_physical $master]} continue
+        dict incr counts [vt_of $master]
+        incr total
+    }
+    set out [open $file w]
+    puts $out [format "%-8s %8s %7s" flavour cells share]
+    dict for {flavour count} $counts {
+        puts $out [format "%-8s %8d %6.1f%%" $flavour $count [expr {$total ? 100.0 * $count / $total : 0}]]
+    }
+    puts $out [format "%-8s %8d" total $total]
+    close $out
+    return $counts
+}
+
+proc report_utilization {block file} {
+    set core [$block getCoreArea]
+    set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+    set cells 0.0
+    set physical 0.0
+    set macros 0.0
+    set count 0
+    set units {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[is_physical $master]} {
+            set physical [expr {$physical + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+            incr count
+            set unit [unit_of [$inst getName]]
+            if {![dict exists $units $unit]} { dict set units $unit {0 0.0} }
+            lassign [dict get $units $unit] unit_count unit_area
+            dict set units $unit [list [incr unit_count] [expr {$unit_area + $area}]]
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-26s %10.1f um2" "core" $core_area]
+    puts $out [format "%-26s %10.1f um2  %d cells" "standard cells" $cells $count]
+    puts $out [format "%-26s %10.1f um2" "taps and fill" $physical]
+    puts $out [format "%-26s %10.1f um2" "banks" $macros]
+    puts $out [format "%-26s %10.1f %%" "utilization" [expr {100 * ($cells + $physical + $macros) / $core_area}]]
+    puts $out ""
+    puts $out [format "%-26s %8s %10s" unit cells um2]
+    foreach unit [lsort -dictionary [dict keys $units]] {
+        lassign [dict get $units $unit] unit_count unit_area
+        puts $out [format "%-26s %8d %10.1f" $unit $unit_count $unit_area]
+    }
+    close $out
+}
+
+# Setup at the slow corner with the SDC's derates and uncertainty, on the
+# wires that placement estimates and with ideal clocks.
+proc report_setup {file target} {
+    estimate_parasitics -placement
+    set worst [worst_slack -max]
+    set out [open $file w]
+    puts $out [format "%-10s %10.1f ps  (target %s ps, %s)" "wns" $worst $target [expr {$worst >= $target ? "met" : "missed"}]]
+    puts $out [format "%-10s %10.1f ps" "tns" [total_negative_slack -max]]
+    close $out
+    report_checks -path_delay max -group_path_count 40 -sort_by_slack -format end -digits 1 >> $file
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

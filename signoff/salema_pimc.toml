@@ -1,0 +1,79 @@
+# ============================================================
+# salema_pimc.toml  Sign-off configuration of the salema_pimc block
+# ============================================================
+
+include = "signoff/salema_pimc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/salema_pimc/synth/salema_pimc.v"
+def   = "build/salema_pimc/results/6_final.def"
+gds   = "build/salema_pimc/results/6_final.gds"
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/fakeram_256x64_model.v"]
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain has one lockup latch where it passes from pclk to clk registers"
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+# Scan mode times both clocks as the one tester clock, and the resets are
+# driven as data there, so these entries hold in the functional mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets from outside pins, each into its pimc_reset_sync"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb.req"]
+modes    = ["func"]
+gated_by = ["u_core_reset.reset_q"]
+reason   = "four-phase APB request into the core's u_req_sync, which the core reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_strb"]
+modes  = ["func"]
+reason = "request fields held by the APB side while the request is high, taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack", "u_core_reset.reset_q", "u_regs.irq_status"]
+modes  = ["func"]
+reason = "acknowledge, core-in-reset flag and interrupt status into the APB side's u_ack_sync, u_core_reset_sync and u_irq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_error", "u_regs.ack_rdata"]
+modes  = ["func"]
+reason = "answer held by the core while the acknowledge is high, taken by the APB side only on the synchronized acknowledge"

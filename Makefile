@@ -94,3 +94,19 @@ eqcheck: $(RESULTS)/3_3_place.def
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+.PHONY: ci-function ci-flow picture
+
+# Sign-off's function checks need only the sources.
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
+	    -j 6 --out build/signoff/ci_function
+
+ci-flow:
+	bash .ci/flow.sh
+
+picture: $(RESULTS)/3_3_place.def
+	python3 scripts/layout_picture.py $(RESULTS)/3_3_place.def doc/images/placed_units.png

@@ -1,6 +1,6 @@
-=====================================
+=========================
 Salema-PIMC design review
-=====================================
+=========================
 
 1 Scope
 =======

@@ -1,6 +1,6 @@
-=====================================
+=====================
 Salema-PIMC interface
-=====================================
+=====================
 
 1 Ports
 =======

@@ -1,6 +1,6 @@
-=====================================
+===============================
 Salema-PIMC block specification
-=====================================
+===============================
 
 1 Design
 ========

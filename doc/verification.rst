@@ -1,6 +1,6 @@
-=====================================
+========================
 Salema-PIMC verification
-=====================================
+========================
 
 1 Testbench
 ===========

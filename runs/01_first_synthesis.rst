@@ -1,6 +1,6 @@
-=====================================
+=========================================
 Run 01: first synthesis and cluster count
-=====================================
+=========================================
 
 1 Run
 =====

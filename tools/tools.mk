@@ -16,3 +16,10 @@ SIM             := poppy
 
 # Equivalence of a netlist with the RTL
 EQUIV_SCRIPT    := tools/eqcheck.sh
+
+# Every tool above must be installed on the machine
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

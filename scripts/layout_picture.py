@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+# ============================================================
+# layout_picture.py  Placed cells coloured by unit, as PNG
+# ============================================================
+import re
+import struct
+import sys
+import zlib
+
+UNITS = [
+    ("g_cluster[0]", (230, 80, 60)),
+    ("g_cluster[1]", (240, 160, 40)),
+    ("g_cluster[2]", (200, 200, 60)),
+    ("g_cluster[3]", (150, 210, 80)),
+    ("g_cluster[4]", (90, 180, 90)),
+    ("u_nlms", (80, 160, 230)),
+    ("u_loop", (150, 110, 230)),
+    ("u_search", (230, 90, 200)),
+    ("u_hist", (70, 200, 200)),
+    ("u_basis", (120, 220, 160)),
+    ("u_nco", (60, 120, 180)),
+    ("u_cancel", (250, 250, 250)),
+    ("u_regs", (180, 180, 180)),
+    ("u_apb", (140, 140, 140)),
+]
+OTHER = (90, 90, 90)
+MACRO = (40, 40, 120)
+BACKGROUND = (10, 10, 10)
+
+
+def colour_of(name):
+    plain = name.replace("\\", "")
+    for prefix, colour in UNITS:
+        if plain.startswith(prefix):
+            return colour
+    return OTHER
+
+
+def main(def_path, png_path, width_px=1200):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    scale = width_px / (die[2] - die[0])
+    height_px = int((die[3] - die[1]) * scale) + 1
+    image = [[BACKGROUND] * width_px for _ in range(height_px)]
+
+    components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    pattern = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.S)
+    for match in pattern.finditer(components):
+        name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+        column = int((x - die[0]) * scale)
+        row = height_px - 1 - int((y - die[1]) * scale)
+        if master.startswith("fakeram"):
+            size_x = int(16.72 * units * scale)
+            size_y = int(42.0 * units * scale)
+            for r in range(max(0, row - size_y), row + 1):
+                for c in range(column, min(width_px, column + size_x)):
+                    image[r][c] = MACRO
+            continue
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        if 0 <= row < height_px and 0 <= column < width_px:
+            image[row][column] = colour_of(name)
+
+    raw = b"".join(b"\x00" + bytes(v for pixel in line for v in pixel) for line in image)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0)
+    with open(png_path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", header))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])

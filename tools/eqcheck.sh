@@ -4,8 +4,9 @@
 # ============================================================
 set -euo pipefail
 
-netlist=$1
-work=$2
+synth_netlist=$1
+layout_netlist=$2
+work=$3
 top=${DESIGN_TOP:-salema_pimc}
 settings=${FLOW_SETTINGS:-flow/settings.tcl}
 stages=${SYNTH_STAGES:-build/$top/synth/stages}
@@ -14,63 +15,106 @@ threads=${FLOW_THREADS:-4}
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real work folder with its inputs one level below.
-mkdir -p "$work/ref" "$work/net"
+rm -rf "$work"
+mkdir -p "$work/rtl" "$work/netlist"
 work=$(realpath "$work")
 
-# The sources are the ones that synthesis read.
 mapfile -t rtl < <(grep -v '^$' "$file_list")
 mapfile -t libs < <(printf 'source %s\nputs [join [corner_libs SS] \\n]\n' "$settings" | tclsh)
 lib_flags=()
 for lib in "${libs[@]}"; do
     lib_flags+=(--lib "$lib")
 done
+lib_list=$(printf "'%s', " "${libs[@]}" | sed 's/, $//')
 
-# Reference without the scan outputs, which the RTL ties low
+# ------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------
+# The reference leaves out the scan outputs, which the RTL ties low.
 gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out \
-    --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" "${rtl[@]}" 2> "$work/ref.log" \
+    --findings "$work/rtl/findings.txt" -o "$work/rtl/ref.v" "${rtl[@]}" 2> "$work/ref.log" \
     || { tail -n 20 "$work/ref.log"; exit 1; }
+cp -r "$stages" "$work/rtl/stages"
 
-# The netlist's scan outputs become inner wires
-python3 - "$netlist" "$work/net/net.v" <<'PYTHON'
+# In both netlists the scan outputs become inner wires. The layout's lockup
+# latches are tied off in its copy: each feeds only a scan input, which the
+# proof shuts out with scan_en held low, and a latch that feeds anything
+# else stops the check.
+python3 - "$synth_netlist" "$work/netlist/synth.v" "$layout_netlist" "$work/netlist/layout.v" <<'PYTHON'
 import re, sys
-text = open(sys.argv[1]).read()
-text = re.sub(r"^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)", r"\1wire\2", text, flags=re.M)
-text = re.sub(r"(module\s+\w+\s*\()([^;]*?)\);", lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");", text, count=1, flags=re.S)
-open(sys.argv[2], "w").write(text)
+
+def without_scan_outputs(text):
+    text = re.sub(r"^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)", r"\1wire\2", text, flags=re.M)
+    return re.sub(r"(module\s+\w+\s*\()([^;]*?)\);",
+                  lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");",
+                  text, count=1, flags=re.S)
+
+lockup = re.compile(r"\bDLLx\d_ASAP7_75t_\w+\s+(\S+)\s*\(\s*\.CLK\([^)]*\)\s*,\s*\.D\([^)]*\)\s*,"
+                    r"\s*\.Q\(\s*([^)]*?)\s*\)\s*\)\s*;")
+
+def without_lockups(text):
+    for name, net in lockup.findall(text):
+        uses = re.findall(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)", text)
+        if sorted(set(uses)) not in (["Q", "SI"], ["Q"]):
+            sys.exit(f"lockup latch {name} drives more than scan inputs: {sorted(set(uses))}")
+    return lockup.sub(lambda m: f"assign {m.group(2)} = 1'b0;", text)
+
+open(sys.argv[2], "w").write(without_scan_outputs(open(sys.argv[1]).read()))
+open(sys.argv[4], "w").write(without_lockups(without_scan_outputs(open(sys.argv[3]).read())))
 PYTHON
 
 # Where the RTL leaves a value open (an x, an undriven net, a full or
 # parallel case), any value of the netlist passes there, as synthesis chose.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref/findings.txt"; then
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/rtl/findings.txt"; then
     golden_x=dont_care
 fi
 
-hints=""
-if [ -d "$stages" ]; then
-    cp -r "$stages" "$work/stages"
-    hints="hints: ['stages']"
-fi
+# ------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------
+# The RTL is proved against the synthesized netlist with the stages of
+# synthesis as hints, and that netlist against the layout's register by
+# register, since every register keeps its name. The flat proof of the
+# layout against the RTL gave no answer once scan flops stood in.
+cat > "$work/rtl.yaml" <<JOB
+input_paths:
+  - ['rtl/ref.v', 'rtl/ref.v.boxes']
+  - ['netlist/synth.v', 'rtl/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['rtl/stages']
+threads: $threads
+budget_wall_s: 1800
+report_json: 'rtl.json'
+JOB
 
-{
-    echo "input_paths:"
-    echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"
-    echo "  - ['net/net.v', 'ref/ref.v.boxes']"
-    echo "verilog_design1_top: '$top'"
-    echo "verilog_design2_top: '$top'"
-    echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
-    echo "mode: replace"
-    echo "golden_x: $golden_x"
-    echo "coarse_cells: true"
-    echo "clock: ['clk', 'pclk']"
-    echo "control_rule: off"
-    echo "constants: {scan_en: 0}"
-    echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"
-    echo "threads: $threads"
-    echo "budget_wall_s: 3600"
-    echo "report_json: 'report.json'"
-    echo "$hints"
-} > "$work/job.yaml"
+cat > "$work/layout.yaml" <<JOB
+input_paths:
+  - 'netlist/synth.v'
+  - 'netlist/layout.v'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+registers: paired
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL_ASAP7_75t_R']
+threads: $threads
+budget_wall_s: 1800
+report_json: 'layout.json'
+JOB
 
 cd "$work"
-eqcheck --config job.yaml
+eqcheck --config rtl.yaml > rtl.log 2>&1 || { tail -n 12 rtl.log; exit 1; }
+tail -n 1 rtl.log
+eqcheck --config layout.yaml > layout.log 2>&1 || { tail -n 12 layout.log; exit 1; }
+tail -n 1 layout.log

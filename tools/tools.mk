@@ -15,11 +15,12 @@ PNR_FLAGS       := -exit
 SIM             := poppy
 
 # Equivalence of a netlist with the RTL
+EQUIV           := eqcheck
 EQUIV_SCRIPT    := tools/eqcheck.sh
 
 # Every tool above must be installed on the machine
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTH) $(PNR) $(SIM) eqcheck; do \
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done

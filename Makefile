@@ -90,7 +90,7 @@ early: $(RESULTS)/3_3_place.def
 
 eqcheck: $(RESULTS)/3_3_place.def
 	$(call run_stage,eqcheck,SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt SYNTH_STAGES=$(SYNTH_DIR)/stages \
-	    $(EQUIV_SCRIPT) $(RESULTS)/3_3_place.v $(BUILD)/eqcheck)
+	    $(EQUIV_SCRIPT) $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/3_3_place.v $(BUILD)/eqcheck)
 
 clean:
 	rm -rf $(BUILD)

@@ -20,9 +20,8 @@ command -v python3 >/dev/null || missing+=(python3)
 if [ ${#missing[@]} -gt 0 ]; then
     apt-get update -qq && apt-get install -y -qq "${missing[@]}" || exit 1
 fi
-for tool in gatesyn laypnr eqcheck signoff; do
-    command -v "$tool" >/dev/null || { echo "flow: $tool is not installed"; exit 1; }
-done
+make tools-check || exit 1
+command -v signoff >/dev/null || { echo "flow: signoff is not installed"; exit 1; }
 
 threads=${FLOW_THREADS:-4}
 passed=0
@@ -51,7 +50,7 @@ if step synthesis make synth THREADS="$threads" \
     && step placement make place THREADS="$threads"; then
 
     # The proof runs beside the other checks, which need little of the machine.
-    proof_log=build/salema_pimc/logs/eqcheck.out
+    proof_log=build/salema_pimc/logs/equivalence.out
     make eqcheck THREADS="$threads" > "$proof_log" 2>&1 &
     proof=$!
 

@@ -109,6 +109,7 @@ foreach order $chains {
 
     set lockups 0
     set length 0.0
+    set position 0
     set previous {}
     foreach flop $order {
         lassign $flop inst x y clock
@@ -130,7 +131,7 @@ foreach order $chains {
             }
         }
         [$inst findITerm SI] connect $net
-        set net [output_net $inst QN scan_chain_${chain}_[llength $previous]_qn]
+        set net [output_net $inst QN scan_chain_${chain}_[incr position]_qn]
         set previous $flop
     }
 

@@ -51,5 +51,9 @@ clock skew between the bank row and the clusters.
 4 Not checked
 =============
 
-Hold, the clock tree, routing congestion and IR drop were not reached. The
-equivalence proof of the placed netlist did not complete (see the README).
+Hold, the clock tree, routing congestion and IR drop were not reached. A
+single equivalence proof of the placed netlist against the RTL gave no
+answer within 25 minutes; two proofs, RTL to synthesized netlist and that
+netlist to the placed one, each passed in about a minute. The placer's
+routing estimate puts the top 5% of horizontal demand at 1.08 of capacity
+(vertical 0.77), which global routing must check.

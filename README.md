@@ -37,6 +37,7 @@ views are not done yet.
 | Hold at SS and FF | met | not measured (no clock tree) | |
 | Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff coverage, 8e3a94e |
 | Mutants | 26 of 30 and 14 of 20 | passed, 5 survivors listed | signoff mutants, 8e3a94e |
+| Equivalence | proved | RTL = synthesis = placed netlist, two proofs | CI flow, 1d4033a |
 
 Open items:
 
@@ -44,8 +45,9 @@ Open items:
   flip-flop and an inverter (the kit's scan flop has only an inverted
   output), and the time-shared arithmetic is register-heavy. Three clusters
   is the count nearest the plan (runs/01_first_synthesis.rst).
-- Equivalence of the placed netlist with the RTL is listed in
-  signoff/pending while the proof does not complete.
+- Equivalence is proved in two steps (RTL to synthesized netlist, that
+  netlist to the placed one). A single proof of the placed netlist against
+  the RTL gave no answer within 25 minutes once scan flops were in.
 - Clock tree, routing, GDS, the full sign-off run in both modes, the ECO and
   the hand-off views remain.
 

@@ -5,10 +5,10 @@ Salema-PIMC design review
 1 Scope
 =======
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported faults that they could show. A second set of cases was later raised
-by reading the plan and the requirements. Each finding is listed below with
+Before design work the plan was checked against the requirements by working
+concrete cases through it, and only faults shown by a failing case were
+kept. A second set of cases was later raised by reading the plan and the
+requirements. Each finding is listed below with
 its failing case, its severity, the fix taken and the test or run that
 covers it. Bench runs are named as in design.json (test=NAME), and layout
 runs by their record in runs/.

@@ -447,7 +447,71 @@ In func, scan_en is 0 and both clocks run at their periods. In shift,
 scan_en is 1 and the tester drives clk and pclk with one 100 MHz shift
 clock. The SRAM chip enables are held off while scan_en is high.
 
-10 Internal interfaces
+10 Floorplan and clocking
+=========================
+
+10.1 Outline
+------------
+
+The block fills a strip between the Tx and Rx DFEs, so its outline is a
+4:1 rectangle with the long axis east-west. It is sized from the
+synthesized area at 52% starting utilization. With three clusters the
+synthesized netlist holds 13,070 um2 of standard cells and the eight banks
+5,618 um2 (16.72 x 42.0 um each), 18,688 um2 in all (run 02), which gives a
+core of 35,938 um2 at 52%. On the row and site grid this becomes the outline
+below.
+
+===============================  =====================
+Item                             Size
+===============================  =====================
+Die                              388.80 x 97.20 um
+Core                             380.16 x 95.04 um
+Bank row                         213.76 x 42.0 um
+Channel between a pair's pins    20 um
+Halo around each bank            2 um
+Routing layers                   M1 to M7
+===============================  =====================
+
+10.2 Placement of the units
+---------------------------
+
+The eight banks stand in one row against the north core edge, centred, as
+four mirrored pairs. The pins of an SRAM are all on one edge, so the two
+banks of a pair face each other across a 20 um channel that holds the bank
+read registers, the write drivers and room for hold buffers. Its rows are
+16 um long inside the halos, enough for tap cells. Neighbouring pairs abut
+back to back.
+
+The register file, the basis generator and the NCO lie west of the row,
+under the transmit pins on the north edge and beside the APB pins on the
+west edge. The search correlator lies east of the row. The clusters fill
+the south band from west to east, with the canceller, the NLMS engine and
+the loop engine between clusters 1 and 2, under the receive pins on the
+south edge. The unit regions guide the placer and do not fence it.
+
+10.3 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch (2.16 um
+over the bank row, where half of the current is drawn), and M7 straps that
+are the block's supply pins, joined from M8 by the chip. The static drop
+must stay within 3% of the 0.70 V supply, 21 mV a rail. At the plan's 70 mW
+the grid needs an effective resistance of about 0.2 ohm from the M7 pins
+to the cells.
+
+10.4 Clocking and stage budget
+------------------------------
+
+clk and pclk enter on the west edge. A stage at SS has 813.8 ps, less 25 ps
+of uncertainty, about 45 ps of RVT clock-to-output and 25 ps of setup, and
+5% derate on the rest, which leaves about 690 ps of logic and wire, or
+about 640 ps with clock skew. The SRAM's clock-to-output of 218 ps becomes
+240 ps with its 10% derate, so its output is registered beside the bank. A
+product wider than about 10 x 10 bits takes two stages. Registers on port
+paths must be clocked near the mean arrival of all registers, since the
+port budgets count from it.
+
+11 Internal interfaces
 ======================
 
 The units exchange the signals below. All are on clk, registered at their
@@ -477,7 +541,7 @@ err_i, err_q      pimc_cancel   e[T], stable from phase 1 of period T + 5 to pha
 err_valid         pimc_cancel   e[T] exists
 ================  ============  ==========================================================
 
-10.1 Configuration bus
+11.1 Configuration bus
 ----------------------
 
 pimc_regs serves each APB request on a bus to all units. cfg_write or

@@ -44,7 +44,7 @@ Open items:
 - The block has about twice the planned cell count. Every register costs a
   flip-flop and an inverter (the kit's scan flop has only an inverted
   output), and the time-shared arithmetic is register-heavy. Three clusters
-  is the count nearest the plan (runs/01_first_synthesis.rst).
+  is the count nearest the plan (run 01 in runs/).
 - Equivalence is proved in two steps (RTL to synthesized netlist, that
   netlist to the placed one). A single proof of the placed netlist against
   the RTL gave no answer within 25 minutes once scan flops were in.

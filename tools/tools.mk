@@ -13,6 +13,7 @@ PNR_FLAGS       := -exit
 
 # Simulation
 SIM             := poppy
+RESET_SIM       := tools/reset_sim.sh
 
 # Equivalence of a netlist with the RTL
 EQUIV           := eqcheck

@@ -11,6 +11,7 @@ RESULTS   := $(BUILD)/results
 REPORTS   := $(BUILD)/reports
 LOGS      := $(BUILD)/logs
 THREADS   ?= 4
+PYTHON_EXE ?= python3
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 CHECK_CASE ?=
@@ -30,7 +31,7 @@ define run_stage
 	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 40 $(LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan place check-floorplan early eqcheck clean
+.PHONY: synth floorplan place cts route gds check-floorplan check-targets reset-sim reset-sim-fault signoff early eqcheck clean
 
 # ------------------------------------------------------------
 # Synthesis
@@ -75,6 +76,35 @@ $(REPORTS)/check_placed.rpt: $(RESULTS)/3_3_place.def flow/check_placed.tcl $(FL
 	$(call run_stage,3_4_check_placed,$(PNR) $(PNR_FLAGS) flow/check_placed.tcl)
 
 # ------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------
+cts: $(RESULTS)/4_1_cts.odb
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_place.def flow/cts.tcl flow/reports.tcl $(FLOW_SDC)
+	$(call run_stage,4_1_cts,$(PNR) $(PNR_FLAGS) flow/cts.tcl)
+
+# ------------------------------------------------------------
+# Routing and the final views
+# ------------------------------------------------------------
+route: $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/reports.tcl $(FLOW_SDC)
+	$(call run_stage,5_1_global_route,$(PNR) $(PNR_FLAGS) flow/global_route.tcl)
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_1_global_route.odb flow/detailed_route.tcl flow/reports.tcl $(wildcard tools/hooks/*.tcl)
+	$(call run_stage,5_2_detailed_route,$(PNR) $(PNR_FLAGS) flow/detailed_route.tcl)
+
+KIT       := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS   := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def scripts/def_to_gds.py
+	$(call run_stage,6_gds,$(PYTHON_EXE) scripts/def_to_gds.py $(KIT)/KLayout/asap7.lyt \
+	    $(RESULTS)/6_final.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram_.*')
+
+# ------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------
 # CHECK_CASE names a script that damages the design first, as the cases
@@ -84,6 +114,26 @@ check-floorplan: $(RESULTS)/3_3_place.def
 	@echo "== check_floorplan"
 	@CHECK_CASE=$(CHECK_CASE) $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; cat $(REPORTS)/check_floorplan.rpt 2>/dev/null || tail -n 20 $(LOGS)/check_floorplan.log; exit $$status
+
+# Vt mix and TT leakage, which sign-off does not measure
+TARGETS_DEF ?= $(RESULTS)/6_final.def
+
+check-targets: $(TARGETS_DEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== check_targets"
+	@CHECK_CASE=$(CHECK_CASE) TARGETS_DEF=$(TARGETS_DEF) $(PNR) $(PNR_FLAGS) flow/check_targets.tcl > $(LOGS)/check_targets.log 2>&1; \
+	    status=$$?; cat $(REPORTS)/check_targets.rpt 2>/dev/null || tail -n 20 $(LOGS)/check_targets.log; exit $$status
+
+# Four-state reset simulation of the RTL, and the same run on damaged copies
+reset-sim:
+	bash $(RESET_SIM) . build/reset_sim
+
+reset-sim-fault:
+	python3 scripts/reset_fault.py
+
+# Every result from the sources to GDS, then sign-off and the own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 early: $(RESULTS)/3_3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place.def

@@ -81,3 +81,39 @@ proc report_setup {file target} {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# Setup at the slow corner, hold at both, with propagated clocks, on the
+# parasitics that the caller has estimated or extracted.
+proc report_timing_summary {file} {
+    global corners
+    set out [open $file w]
+    puts $out [format "%-8s %12s %12s %12s" corner "setup wns" "setup tns" "hold wns"]
+    foreach corner [dict keys $corners] {
+        puts $out [format "%-8s %12.1f %12.1f %12.1f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+    close $out
+    report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format end -digits 1 >> $file
+    report_checks -path_delay min -corner ff -group_path_count 20 -sort_by_slack -format end -digits 1 >> $file
+    report_checks -path_delay max -corner ss -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Latency and skew of each clock at every corner
+proc report_clock_tree {block file} {
+    global corners
+    set out [open $file w]
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+            incr buffers
+        }
+    }
+    puts $out "clock tree cells $buffers"
+    close $out
+    foreach corner [dict keys $corners] {
+        report_clock_skew -corner $corner -digits 1 >> $file
+        report_clock_latency -corner $corner -digits 1 >> $file
+    }
+}

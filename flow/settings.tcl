@@ -12,6 +12,16 @@ set lib_dir       $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
 set sram_master   fakeram_256x64
 
+# A stage's tool-specific additions, where the tools folder holds one
+set hook_dir [file normalize [file join [file dirname [info script]] .. tools hooks]]
+
+proc source_hook {name} {
+    set hook [file join $::hook_dir $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
 set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # ------------------------------------------------------------
@@ -28,12 +38,25 @@ proc corner_libs {corner} {
     foreach flavour $vt_flavours {
         set vt [dict get $vt_names $flavour]
         foreach group {INVBUF SIMPLE AO OA} {
-            lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+            lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*.lib.gz]
         }
         lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     lappend libs $lib_dir/$sram_master.lib
     return $libs
+}
+
+# Setup is repaired and reported at the slow corner, hold at both.
+set corners       {ss SS ff FF}
+
+proc read_corner_libs {} {
+    global corners
+    define_corners {*}[dict keys $corners]
+    dict for {corner name} $corners {
+        foreach lib [corner_libs $name] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 
 set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
@@ -43,6 +66,7 @@ foreach flavour $vt_flavours {
 }
 set macro_lefs    [list $lef_dir/$sram_master.lef]
 set rc_script     $platform_dir/setRC.tcl
+set rcx_rules     $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------
@@ -89,6 +113,7 @@ set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
 
 set min_routing_layer M2
+set min_clock_layer   M4
 set max_routing_layer M7
 set pin_layer_h       M4
 set pin_layer_v       M5
@@ -115,3 +140,43 @@ set scan_sync_pattern {*_sync.stage1* *_reset.stage1*}
 # ------------------------------------------------------------
 set place_density     0.62
 set setup_target_ps   -41
+
+# ------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size  24
+set clock_max_skew      25
+
+# ------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------
+# Margins in ps, held at every stage from the clock tree on
+set cts_setup_margin    10
+set route_setup_margin  5
+set hold_margin         12
+set hold_buffer_percent 30
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+# Layer, share of its tracks that global routing leaves to detailed routing
+set routing_adjustments {
+    M2 0.25
+    M3 0.20
+    M4 0.15
+    M5 0.15
+    M6 0.10
+    M7 0.10
+}
+
+# Decaps go in before the plain fillers, so that the large gaps get them.
+# Each flavour's fillers continue its implant beside its own cells.
+set fill_masters {}
+foreach flavour $vt_flavours {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${name}_ASAP7_75t_$flavour
+    }
+}

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# ============================================================
+# signoff_all.sh  Layout to GDS, sign-off and the own checks
+# ============================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "---- $name"
+    if "$@"; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name"
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# A check run on a damaged input passes only when the check fails there.
+must_fail() {
+    local name=$1
+    shift
+    echo "---- $name"
+    if "$@" > /dev/null 2>&1; then
+        echo "FAIL $name: the check passed a damaged input"
+        failed=$((failed + 1))
+        failures+=("$name")
+    else
+        echo "PASS $name"
+        passed=$((passed + 1))
+    fi
+}
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+if ! step layout make gds THREADS="$threads"; then
+    echo "signoff: no layout, so nothing else runs"
+    exit 1
+fi
+
+# ------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------
+step floorplan-check make check-floorplan THREADS="$threads"
+must_fail floorplan-check-faults make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
+    REPORTS=build/salema_pimc/reports/faults
+step target-check make check-targets THREADS="$threads"
+must_fail target-check-faults make check-targets CHECK_CASE=tests/cases/target_faults.tcl \
+    REPORTS=build/salema_pimc/reports/faults
+step scan-shift make scan-sim
+step scan-shift-faults make scan-sim-fault
+step reset-simulation make reset-sim
+step reset-simulation-faults make reset-sim-fault
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+step signoff signoff run signoff/salema_pimc.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
+
+echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+[ "$failed" -eq 0 ]

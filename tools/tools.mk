@@ -14,6 +14,7 @@ PNR_FLAGS       := -exit
 # Simulation
 SIM             := poppy
 RESET_SIM       := tools/reset_sim.sh
+SCAN_SIM        := tools/scan_sim.sh
 
 # Equivalence of a netlist with the RTL
 EQUIV           := eqcheck

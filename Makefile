@@ -31,7 +31,7 @@ define run_stage
 	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 40 $(LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-targets reset-sim reset-sim-fault signoff early eqcheck clean
+.PHONY: synth floorplan place cts route gds check-floorplan check-targets scan-sim scan-sim-fault reset-sim reset-sim-fault signoff early eqcheck clean
 
 # ------------------------------------------------------------
 # Synthesis
@@ -123,6 +123,21 @@ check-targets: $(TARGETS_DEF)
 	@echo "== check_targets"
 	@CHECK_CASE=$(CHECK_CASE) TARGETS_DEF=$(TARGETS_DEF) $(PNR) $(PNR_FLAGS) flow/check_targets.tcl > $(LOGS)/check_targets.log 2>&1; \
 	    status=$$?; cat $(REPORTS)/check_targets.rpt 2>/dev/null || tail -n 20 $(LOGS)/check_targets.log; exit $$status
+
+# Scan shift simulation of a netlist through every chain, and of a damaged
+# copy, which must fail
+NETLIST    ?= $(RESULTS)/6_final.v
+SCAN_FAULT ?= swap
+
+scan-sim:
+	SCAN_THREADS=$(THREADS) SCAN_RECORD=$(REPORTS)/scan_chains.rpt \
+	    $(SCAN_SIM) $(NETLIST) build/scan_sim/$(basename $(notdir $(NETLIST)))
+
+scan-sim-fault:
+	@mkdir -p build/scan_sim/fault
+	python3 tests/scan/scan_fault.py $(NETLIST) build/scan_sim/fault/netlist.v --fault $(SCAN_FAULT)
+	SCAN_THREADS=$(THREADS) SCAN_RECORD=$(REPORTS)/scan_chains.rpt \
+	    $(SCAN_SIM) build/scan_sim/fault/netlist.v build/scan_sim/fault
 
 # Four-state reset simulation of the RTL, and the same run on damaged copies
 reset-sim:

@@ -57,7 +57,7 @@ step target-check make check-targets THREADS="$threads"
 must_fail target-check-faults make check-targets CHECK_CASE=tests/cases/target_faults.tcl \
     REPORTS=build/salema_pimc/reports/faults
 step scan-shift make scan-sim
-step scan-shift-faults make scan-sim-fault
+must_fail scan-shift-faults make scan-sim-fault
 step reset-simulation make reset-sim
 step reset-simulation-faults make reset-sim-fault
 

@@ -40,6 +40,20 @@ step() {
     return 1
 }
 
+# A check run on a damaged input passes only when the check fails there.
+must_fail() {
+    local name=$1
+    shift
+    echo "---- $name"
+    if "$@" > /dev/null 2>&1; then
+        echo "FAIL $name: the check passed a damaged input"
+        failed=$((failed + 1))
+    else
+        echo "PASS $name"
+        passed=$((passed + 1))
+    fi
+}
+
 # ------------------------------------------------------------
 # Flow
 # ------------------------------------------------------------
@@ -57,16 +71,19 @@ if step synthesis make synth THREADS="$threads" \
     step early-signoff make early
     step floorplan-check make check-floorplan THREADS="$threads"
 
-    # The floorplan check must also fail on a damaged design.
-    echo "---- floorplan-check-faults"
-    if make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
-        REPORTS=build/salema_pimc/reports/faults > /dev/null 2>&1; then
-        echo "FAIL floorplan-check-faults: the check passed a damaged design"
-        failed=$((failed + 1))
-    else
-        echo "PASS floorplan-check-faults"
-        passed=$((passed + 1))
-    fi
+    must_fail floorplan-check-faults make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
+        REPORTS=build/salema_pimc/reports/faults
+
+    # Own checks of targets and of the chains on the placed design, and of
+    # the reset behaviour on the RTL; each must also fail on a damaged input.
+    placed=build/salema_pimc/results/3_3_place
+    step target-check make check-targets TARGETS_DEF=$placed.def THREADS="$threads"
+    must_fail target-check-faults make check-targets TARGETS_DEF=$placed.def \
+        CHECK_CASE=tests/cases/target_faults.tcl REPORTS=build/salema_pimc/reports/faults
+    step scan-shift make scan-sim NETLIST=$placed.v THREADS="$threads"
+    must_fail scan-shift-faults make scan-sim-fault NETLIST=$placed.v THREADS="$threads"
+    step reset-simulation make reset-sim
+    step reset-simulation-faults make reset-sim-fault
 
     echo "---- equivalence"
     wait "$proof"

@@ -13,9 +13,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_corner_libs
+read_scene_libs
 read_db $results/3_3_place.odb
-read_sdc $::env(FLOW_SDC)
+read_modes
+define_scenes
 source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $layout_dont_use
@@ -33,21 +34,37 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
     -max_skew $clock_max_skew
-set_propagated_clock [all_clocks]
+propagate_clocks
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# In shift mode the tester drives clk and pclk as one clock. Buffers ahead
+# of the pclk tree bring its mean arrival to that of the clk tree, so that
+# paths between the two domains keep their hold there without padding.
+set stage 0
+while {[mean_clock_arrival clk func_ss] - [mean_clock_arrival pclk func_ss] > 0} {
+    if {$stage >= $pclk_delay_limit} {
+        error "pclk tree still early after $stage delay stages"
+    }
+    set root [[[$block findBTerm pclk] getNet] getName]
+    insert_buffer -net $root -buffer_cell $pclk_delay_cell \
+        -buffer_name pclk_delay_$stage -net_name pclk_delayed_$stage
+    estimate_parasitics -placement
+    incr stage
+}
 detailed_placement
 
 # The port budgets count from the tree's mean arrival once it is built, so
 # the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_modes
+propagate_clocks
 estimate_parasitics -placement
 report_clock_tree $block $reports/4_1_clock.rpt
 
 # ------------------------------------------------------------
 # Setup and hold
 # ------------------------------------------------------------
-repair_design
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

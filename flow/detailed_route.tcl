@@ -13,11 +13,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_corner_libs
+read_scene_libs
 read_db $results/5_1_global_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_modes
+define_scenes
+propagate_clocks
 source $rc_script
 set_dont_use $layout_dont_use
 

@@ -13,11 +13,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_corner_libs
+read_scene_libs
 read_db $results/4_1_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_modes
+define_scenes
+propagate_clocks
 source $rc_script
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $layout_dont_use
@@ -38,7 +39,7 @@ report_timing_summary $reports/5_1_timing_routed.rpt
 # Repair on the routes
 # ------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

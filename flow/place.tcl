@@ -35,7 +35,8 @@ global_placement -incremental -timing_driven -density $place_density
 # Every port that switches gets its own buffer next to the pin. The scan
 # ports are held by case analysis in this mode, so buffer_ports passes over
 # them, and repair_design builds the scan enable's tree to every flop only
-# when asked.
+# when asked. Their buffers are kept from timing repair, which would take
+# out a buffer on a constant net.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set held_inputs [list $scan_enable_port]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -46,6 +47,7 @@ foreach port $held_inputs {
     set name [string map {[ _ ] {}} $port]
     insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
         -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+    set_dont_touch [get_cells ${name}_port_buffer]
 }
 estimate_parasitics -placement
 repair_design -case_ports

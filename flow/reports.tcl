@@ -85,24 +85,26 @@ proc report_setup {file target} {
 # Setup at the slow corner, hold at both, with propagated clocks, on the
 # parasitics that the caller has estimated or extracted.
 proc report_timing_summary {file} {
-    global corners
+    global scenes
     set out [open $file w]
-    puts $out [format "%-8s %12s %12s %12s" corner "setup wns" "setup tns" "hold wns"]
-    foreach corner [dict keys $corners] {
-        puts $out [format "%-8s %12.1f %12.1f %12.1f" $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner]]
+    puts $out [format "%-10s %12s %12s %12s" scene "setup wns" "setup tns" "hold wns"]
+    foreach scene [dict keys $scenes] {
+        puts $out [format "%-10s %12.1f %12.1f %12.1f" $scene \
+            [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+            [worst_slack -min -corner $scene]]
     }
     close $out
-    report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format end -digits 1 >> $file
-    report_checks -path_delay min -corner ff -group_path_count 20 -sort_by_slack -format end -digits 1 >> $file
-    report_checks -path_delay max -corner ss -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay max -corner func_ss -group_path_count 20 -sort_by_slack -format end -digits 1 >> $file
+    foreach scene {func_ff shift_ss shift_ff} {
+        report_checks -path_delay min -corner $scene -group_path_count 10 -sort_by_slack -format end -digits 1 >> $file
+    }
+    report_checks -path_delay max -corner func_ss -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
 # Latency and skew of each clock at every corner
 proc report_clock_tree {block file} {
-    global corners
+    global scenes
     set out [open $file w]
     set buffers 0
     foreach inst [$block getInsts] {
@@ -112,8 +114,14 @@ proc report_clock_tree {block file} {
     }
     puts $out "clock tree cells $buffers"
     close $out
-    foreach corner [dict keys $corners] {
-        report_clock_skew -corner $corner -digits 1 >> $file
-        report_clock_latency -corner $corner -digits 1 >> $file
+    set out [open $file a]
+    foreach scene {func_ss func_ff} {
+        puts $out [format "%-8s mean arrival clk %.1f ps, pclk %.1f ps" $scene \
+            [mean_clock_arrival clk $scene] [mean_clock_arrival pclk $scene]]
+    }
+    close $out
+    foreach scene {func_ss func_ff} {
+        report_clock_skew -corner $scene -digits 1 >> $file
+        report_clock_latency -corner $scene -digits 1 >> $file
     }
 }

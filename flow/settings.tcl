@@ -46,16 +46,42 @@ proc corner_libs {corner} {
     return $libs
 }
 
-# Setup is repaired and reported at the slow corner, hold at both.
-set corners       {ss SS ff FF}
+# From the clock tree on, each mode is timed at the slow and the fast corner,
+# so that repair sees the shift mode's hold between the clocks as well.
+set scenes {
+    func_ss  {func  SS}
+    func_ff  {func  FF}
+    shift_ss {shift SS}
+    shift_ff {shift FF}
+}
 
-proc read_corner_libs {} {
-    global corners
-    define_corners {*}[dict keys $corners]
-    dict for {corner name} $corners {
-        foreach lib [corner_libs $name] {
-            read_liberty -corner $corner $lib
+proc read_scene_libs {} {
+    foreach corner {SS FF} {
+        foreach lib [corner_libs $corner] {
+            read_liberty $lib
         }
+    }
+}
+
+proc read_modes {} {
+    foreach sdc $::env(FLOW_MODES) {
+        read_sdc -mode [file rootname [file tail $sdc]] $sdc
+    }
+}
+
+proc propagate_clocks {} {
+    foreach sdc $::env(FLOW_MODES) {
+        set_mode [file rootname [file tail $sdc]]
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [file rootname [file tail [lindex $::env(FLOW_MODES) 0]]]
+}
+
+proc define_scenes {} {
+    global scenes
+    dict for {scene setting} $scenes {
+        lassign $setting mode corner
+        define_scene $scene -mode $mode -liberty [corner_libs $corner]
     }
 }
 
@@ -150,6 +176,10 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size  24
 set clock_max_skew      25
 
+# Delay stage that brings the pclk tree to the clk tree's mean arrival
+set pclk_delay_cell     BUFx2_ASAP7_75t_R
+set pclk_delay_limit    40
+
 # ------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------
@@ -158,6 +188,10 @@ set cts_setup_margin    10
 set route_setup_margin  5
 set hold_margin         12
 set hold_buffer_percent 30
+
+# Percent of each slew and capacitance limit kept in hand for extraction
+set slew_margin         10
+set cap_margin          10
 
 # ------------------------------------------------------------
 # Routing

@@ -38,6 +38,11 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
 [[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "penable", "pprot[0]", "pprot[1]", "pprot[2]"]
+reason = "registers are word-addressed, protection is ignored, and the slave decides on a transfer in its setup phase from psel alone (interface, section 1.3)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain has one lockup latch where it passes from pclk to clk registers"

@@ -173,5 +173,5 @@ ci-function:
 ci-flow:
 	bash .ci/flow.sh
 
-picture: $(RESULTS)/3_3_place.def
-	python3 scripts/layout_picture.py $(RESULTS)/3_3_place.def doc/images/placed_units.png
+picture: $(RESULTS)/6_final.def
+	python3 scripts/layout_picture.py $(RESULTS)/6_final.def doc/images/layout_units.png

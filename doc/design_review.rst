@@ -67,7 +67,9 @@ The findings of the first review are listed in the table below.
      - Gates are open in reset, in scan shift, while enabled and for 80
        cycles after a disable. The sum masks a cluster by the enable of
        its window's period (specification, 9.4).
-     - test=enables; the four-state reset simulation
+     - test=enables; the four-state reset simulation (make reset-sim, every
+       gate enable, bank enable and cluster estimate known after reset with
+       all clusters and the search disabled; make reset-sim-fault)
    * - DR-6
      - A short core reset is missed by the APB side, and a refused request
        is replayed after the reset.
@@ -95,7 +97,8 @@ The findings of the first review are listed in the table below.
      - Products wider than about 10 x 10 take two stages. SLVT is used
        only where timing needs it and the Vt counts are reported at every
        placement.
-     - Placed timing run in runs/
+     - Placed timing run in runs/, and sign-off of the routed block with
+       no SLVT cell (run 03: setup +28.3 ps at SS)
    * - DR-10
      - The cluster and NLMS cell estimates leave out the arithmetic.
      - Serious
@@ -112,7 +115,8 @@ The findings of the first review are listed in the table below.
      - Moderate
      - Bank clocks are gated to their accesses and the IR budget adds
        2.0 mW an SRAM.
-     - signoff power and ir on the routed design
+     - signoff power and ir on the routed design (run 03: 93.8 mW with
+       26.6 mW in the banks, static drop 0.49%)
    * - DR-13
      - An apply count in the past waits a full wrap.
      - Moderate

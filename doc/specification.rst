@@ -472,6 +472,10 @@ Halo around each bank            2 um
 Routing layers                   M1 to M7
 ===============================  =====================
 
+The RTL is frozen at commit 1d4033a, and the outline above is the one that
+52% starting utilization gives at that commit. The first full sign-off run
+of the routed block called for no change of the RTL.
+
 10.2 Placement of the units
 ---------------------------
 
@@ -510,6 +514,25 @@ about 640 ps with clock skew. The SRAM's clock-to-output of 218 ps becomes
 product wider than about 10 x 10 bits takes two stages. Registers on port
 paths must be clocked near the mean arrival of all registers, since the
 port budgets count from it.
+
+The clk tree is built from the west pin with a bound of 25 ps on its own
+skew, and is routed on M4 to M7. Clock gates are sinks of the tree
+and the tree balances their branches, so the bank clock pins, each behind
+its bank's gate, arrive with the registers. The port registers have no
+branch of their own and arrive within the sign-off bound of the mean (run
+03). In
+shift mode the tester drives clk and pclk as one clock. A chain of buffers
+ahead of the pclk tree therefore brings its mean arrival to that of the
+clk tree, so that paths between the two domains keep their hold in shift
+without padding. The arrivals of the routed block are listed below (run
+04, mean over all registers).
+
+============  ==============  ==============
+Corner        clk             pclk
+============  ==============  ==============
+SS            377 ps          392 ps
+FF            225 ps          202 ps
+============  ==============  ==============
 
 11 Internal interfaces
 ======================

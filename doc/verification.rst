@@ -80,7 +80,47 @@ Bank clock gate test enable inverted           The bank clock then runs in every
                                                power changes
 =============================================  ============================================
 
-4 Not checked
+4 Own checks
+============
+
+Sign-off does not trace scan chains, run the reset in four states or count
+the Vt mix, so the project checks these with its own scripts. Each was seen
+to fail on a damaged input, and ``make signoff`` runs each on its good and
+damaged inputs. The results below are on the routed block of run 04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - Content
+     - Result
+   * - Scan shift (make scan-sim)
+     - Traces every chain of the final netlist against the stitch report,
+       then flushes 0011 and random bits through all eight with pclk 300 ps
+       ahead of clk and 300 ps behind it
+     - 8 chains of 2,144 to 2,145 flops, 16 of 16 chain checks pass; six
+       kinds of damaged netlist fail
+   * - Reset in four states (make reset-sim)
+     - RTL from X through both resets and about 40 periods with every
+       cluster and the search disabled; every clock gate and bank enable,
+       the cluster estimates into the sum and the control outputs
+     - All known; 3 of 3 copies with a removed reset fail
+   * - Vt mix and leakage (make check-targets)
+     - Share of SLVT and RVT over placed standard cells without fill, tap and
+       decap; TT leakage of cells and banks
+     - SLVT 0%, RVT 60.0%, LVT 40.0%; 1.082 mW; the SLVT swap case fails
+   * - Floorplan and scan (make check-floorplan)
+     - Utilization at the floorplan, outline, bank row, keep-outs, pin
+       sides, routing layers, chain count and balance
+     - 7 of 7 pass; the fault case passes none of the 7
+
+The scan simulation runs without delays, so only the tester's skew between
+the clocks is seen there. Hold on the shift paths is judged by sign-off in
+the shift mode. The check does not show that the banks stay disabled during
+shift.
+
+5 Not checked
 =============
 
 A STATUS set and a write-one-to-clear in the same core cycle cannot be

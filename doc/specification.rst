@@ -524,14 +524,15 @@ branch of their own and arrive within the sign-off bound of the mean (run
 shift mode the tester drives clk and pclk as one clock. A chain of buffers
 ahead of the pclk tree therefore brings its mean arrival to that of the
 clk tree, so that paths between the two domains keep their hold in shift
-without padding. The arrivals of the routed block are listed below (run
-04, mean over all registers).
+without padding. The mean arrivals at the registers of the routed block,
+as sign-off gives them (run 04), are listed below.
 
 ============  ==============  ==============
 Corner        clk             pclk
 ============  ==============  ==============
-SS            377 ps          392 ps
-FF            225 ps          202 ps
+SS            382 ps          392 ps
+TT            285 ps          271 ps
+FF            229 ps          201 ps
 ============  ==============  ==============
 
 11 Internal interfaces

@@ -78,6 +78,29 @@ if {!$total} {
 judge "$total standard cells, all placed" $faults
 
 # ------------------------------------------------------------
+# Placed cells
+# ------------------------------------------------------------
+# The specification plans about 50,000 placed cells and sets twice that as
+# the ceiling, which its limits file holds as the setting 'cells'.
+set faults {}
+set ceiling 0
+set limits_file [file join [file dirname [info script]] .. signoff salema_pimc.limits.toml]
+if {[catch {open $limits_file} limits]} {
+    lappend faults "cannot read $limits_file"
+} else {
+    foreach line [split [read $limits] "\n"] {
+        regexp {^cells\s*=\s*([0-9]+)\s*$} $line -> ceiling
+    }
+    close $limits
+    if {!$ceiling} {
+        lappend faults "no setting 'cells' in $limits_file"
+    } elseif {$total > $ceiling} {
+        lappend faults [format "%d placed standard cells, %.1f%% over the ceiling" $total [expr {100.0 * ($total - $ceiling) / $ceiling}]]
+    }
+}
+judge "placed standard cells at most $ceiling ($total)" $faults
+
+# ------------------------------------------------------------
 # Vt mix
 # ------------------------------------------------------------
 set slvt_share [expr {$total ? double([dict get $counts SLVT]) / $total : 0.0}]

@@ -5,8 +5,13 @@ Salema-PIMC runs
 Each run that decided something is listed below, with the stage it reached
 and its figures. WNS and TNS are setup slack at SS with 5% OCV and the
 specification's uncertainty; before the clock tree they use ideal clocks.
-Figures not reached at that stage are marked n/a. A record of each run
-stands beside this table.
+Figures not reached at that stage are marked n/a. From run 03 on, the
+figures are sign-off's: hold is the worst over both modes and all corners
+in ps, overflow is global routing's over the real tracks, and DRC counts
+the router's and the deck's markers beyond those of stock blocks. Area is
+that of the placed standard cells in um2. A record of each run stands
+beside this table, and runs/signoff.csv holds the figures of the last
+recorded sign-off run (run 04).
 
 ====  ==================  =======  ==============  =========  ========  ====  ========  ====  =================
 Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold  Overflow  DRC   Area (um2)
@@ -14,4 +19,6 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold  Ov
 01    01_first_synthesis  f36e0f1  synthesis, N=4  -240       -187,678  n/a   n/a       n/a   26,037 cells
 02    02_first_placement  1d4033a  detailed place  +16.1      0         n/a   n/a       n/a   15,193 cells,
                                                                                               36,130 core
+03    03_first_signoff    2af1f46  sign-off, FAIL  +28.3      0         -209  0         0     15,707 cells
+04    04_signoff_pass     acf5ac4  sign-off, PASS  +24.3      0         +6.9  0         0     15,652 cells
 ====  ==================  =======  ==============  =========  ========  ====  ========  ====  =================

@@ -67,7 +67,31 @@ The layout's own checks on the same database passed: eight chains of
 RVT 60.0%, LVT 40.0% of 102,645 cells) and TT leakage (1.082 mW), and the
 floorplan and scan check (7 of 7).
 
-3 Notes
+3 Report excerpts
+=================
+
+The worst paths of the timing reports (slack in ns, start and end point)::
+
+    func SS setup  0.0243  g_cluster[1].u_cluster.issue_index[1]
+                           -> g_cluster[1].u_cluster.u_farrow_imag.c2_0[18]
+    func SS setup  0.0252  u_search.error_i_first[1] -> u_search.sum_part_i[8]
+    func FF hold   0.0069  u_nco.rotated_bi[10] -> u_hist.g_bank[1].u_sram.u_macro
+    func FF hold   0.0115  g_cluster[1].u_cluster.u_farrow_imag.u0_1[7]
+                           -> g_cluster[1].u_cluster.u_farrow_real.c1_0[5]
+    shift FF hold  0.0069  u_nco.rotated_bi[10] -> u_hist.g_bank[1].u_sram.u_macro
+
+The static drop on VDD::
+
+    Average IR drop  : 8.24e-04 V
+    Worstcase IR drop: 3.45e-03 V
+    Percentage drop  : 0.49 %
+
+Power on the workload at TT, in mW: internal 48.7, switching 27.9, leakage
+1.1; by group, sequential 29.3, combinational 26.8, clock 11.0 and banks
+26.6. Signal wire by layer, in mm: M2 142, M3 214, M4 255, M5 113, M6 179,
+M7 25.
+
+4 Notes
 =======
 
 The IR drop is static and feeds both supplies over all 36 of their M7 pin

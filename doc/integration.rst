@@ -34,6 +34,17 @@ the chip's clock tree must deliver clk to the block with the latency that
 the neighbours assume. Every input is registered next to its pin and every
 output comes from a register.
 
+The mean arrivals from the clock pins to the block's registers in the
+routed block (run 04) are listed below. The chip's tree should balance the
+neighbours' registers against these.
+
+==========  ========  ========  ========
+Clock       SS        TT        FF
+==========  ========  ========  ========
+clk         382 ps    285 ps    229 ps
+pclk        392 ps    271 ps    201 ps
+==========  ========  ========  ========
+
 3 Clocks and resets
 ===================
 
@@ -43,6 +54,8 @@ low for at least two core cycles. The core holds its internal reset for 64
 cycles after that and then clears the history for 256 cycles, so the first
 transmit sample should follow rst_n by 330 core cycles or more. In scan
 shift both clocks are driven by the tester at 100 MHz and scan_en is high.
+The pclk tree is delayed inside the block to the clk tree's mean arrival,
+so the tester should drive both clock pins with one edge.
 
 4 Power
 =======

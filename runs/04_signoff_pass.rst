@@ -100,3 +100,10 @@ GDS, and their power, hold and timing rest on the typical-only view with a
 10% derate, so those figures are estimates. Hold at FF has 6.9 ps in hand,
 which is the thinnest margin of the run. The five mutants that survived in
 earlier draws survived here too (verification, section 3).
+
+``make signoff`` on a clean checkout of commit 40d2722 then rebuilt the
+layout from the sources at eight threads into an identical DEF and netlist,
+and ran the own checks and the sign-off command in 107 minutes. Sign-off
+gave SIGNOFF PASS, with the record check's 19 figures within 2% of
+runs/signoff.csv. Of the own checks, 9 passed and the target check failed
+on the 102,645 placed cells (signoff/pending).

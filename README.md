@@ -24,8 +24,11 @@ layout of commit acf5ac4, configuration of commit a15d5cf, 28 checks
 passed, figures in runs/signoff.csv). The design is **not yet signed off**
 as a whole, because one of the project's own target checks fails: the
 block has 102,645 placed standard cells against the specification's
-ceiling of 100,000 (signoff/pending). The Vt-recovery ECO and the hand-off
-views are not done yet.
+ceiling of 100,000 (signoff/pending). `make signoff` on a clean checkout
+of commit 40d2722 rebuilt the same layout (identical DEF), gave SIGNOFF PASS
+with the record check within its bounds, and passed 9 of the 10 own checks,
+the target check failing on that count. The Vt-recovery ECO and the
+hand-off views are not done yet.
 
 The RTL is frozen at commit 1d4033a. The outline that 52% starting
 utilization gives at that commit is 388.80 x 97.20 um (core 380.16 x

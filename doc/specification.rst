@@ -472,6 +472,14 @@ Halo around each bank            2 um
 Routing layers                   M1 to M7
 ===============================  =====================
 
+The first estimate of the block's size was about 50,000 placed cells. Trial
+synthesis with three clusters corrected it to about 100,000, and the
+ceiling on placed standard cells is twice that, 200,000. The estimate had
+left out two costs. Every one of the 17,157 registers is a scan flop with
+an inverter on its output, since the kit's scan flop has only an inverted
+output. Layout then adds about 13,000 repair, hold and clock tree cells.
+The die area is held at or below the outline below, 37,791.4 um2.
+
 The RTL is frozen at commit 1d4033a, and the outline above is the one that
 52% starting utilization gives at that commit. The first full sign-off run
 of the routed block called for no change of the RTL.

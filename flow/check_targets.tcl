@@ -80,8 +80,9 @@ judge "$total standard cells, all placed" $faults
 # ------------------------------------------------------------
 # Placed cells
 # ------------------------------------------------------------
-# The specification plans about 50,000 placed cells and sets twice that as
-# the ceiling, which its limits file holds as the setting 'cells'.
+# The specification's plan, corrected at trial synthesis, is about 100,000
+# placed cells; the ceiling is twice that, held in its limits file as the
+# setting 'cells'.
 set faults {}
 set ceiling 0
 set limits_file [file join [file dirname [info script]] .. signoff salema_pimc.limits.toml]

@@ -1,9 +1,9 @@
 # ============================================================
-# target_faults.tcl  Layout pushed past the Vt and leakage targets
+# target_faults.tcl  Layout pushed past the size, Vt and leakage targets
 # ============================================================
 
 # Sourced by the target check after it has read the layout; every one of
-# its Vt and leakage checks must then fail.
+# its size, Vt and leakage checks must then fail.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -56,4 +56,21 @@ foreach inst $cells {
         $inst swapMaster [$db findMaster $twin]
         break
     }
+}
+
+# Placed SLVT inverters until the count is 5% over the ceiling on placed
+# cells
+set ceiling 0
+set limits [open [file join [file dirname [info script]] .. .. signoff salema_pimc.limits.toml]]
+foreach line [split [read $limits] "\n"] {
+    regexp {^cells\s*=\s*([0-9]+)\s*$} $line -> ceiling
+}
+close $limits
+set inverter [$db findMaster INVx1_ASAP7_75t_SL]
+set origin   [[$block getCoreArea] ll]
+set extra    [expr {int(1.05 * $ceiling) - $total}]
+for {set index 0} {$index < $extra} {incr index} {
+    set inst [odb::dbInst_create $block $inverter fault_inverter_$index]
+    $inst setLocation {*}$origin
+    $inst setPlacementStatus PLACED
 }

@@ -64,7 +64,9 @@ seconds=$(( $(date +%s) - start ))
 # Report
 # ------------------------------------------------------------
 chain_count=$(sed -n 's/^localparam int CHAIN_COUNT = \([0-9]*\);/\1/p' "$work/scan_chains.svh")
+bank_count=$(sed -n 's/^localparam int BANK_COUNT = \([0-9]*\);/\1/p' "$work/scan_chains.svh")
 lines=$(grep -c '^SCAN chain' "$log")
+bank_lines=$(grep -c '^SCAN bank' "$log")
 {
     echo "netlist  $netlist"
     echo "record   $record"
@@ -75,6 +77,9 @@ lines=$(grep -c '^SCAN chain' "$log")
     echo
     echo "Shift simulation ($seconds s, exit $sim_status)"
     grep '^SCAN chain' "$log" | sed 's/^SCAN //'
+    echo
+    echo "Bank enables during shift"
+    grep '^SCAN bank' "$log" | sed 's/^SCAN //'
     grep -h 'SCAN RESULT' "$log" | sed 's/.*SCAN RESULT/result/'
 } > "$report"
 
@@ -82,6 +87,7 @@ verdict=PASS
 [[ $trace_status -eq 0 ]] || verdict=FAIL
 [[ $sim_status -eq 0 ]] || verdict=FAIL
 [[ $lines -eq $(( 2 * chain_count )) && $chain_count -eq 8 ]] || verdict=FAIL
+[[ $bank_lines -eq ${bank_count:-0} && ${bank_count:-0} -eq 8 ]] || verdict=FAIL
 grep -q '^SCAN RESULT PASS' "$log" || verdict=FAIL
 grep -q ' FAIL$' "$report" && verdict=FAIL
 if [[ $sim_status -eq 124 ]]; then

@@ -208,6 +208,33 @@ def check(netlist, chain_count, record):
 
 
 # ------------------------------------------------------------
+# Banks
+# ------------------------------------------------------------
+BANK_PINS = ("ce_in", "we_in")
+
+
+def find_banks(netlist, master, count):
+    """Every instance of the bank macro, in name order, with the nets on
+    its enable pins."""
+    banks = []
+    findings = []
+    for name in sorted((name for name, cell in netlist.cells.items() if cell == master), key=plain):
+        nets = {pin: netlist.pins[name].get(pin, "") for pin in BANK_PINS}
+        for pin, net in nets.items():
+            if not net:
+                findings.append(f"bank {plain(name)} has no net on {pin}")
+        banks.append({"name": name, "nets": nets})
+    if len(banks) != count:
+        findings.append(f"{len(banks)} instances of {master} found, {count} expected")
+    return banks, findings
+
+
+def reference(name, pin):
+    """Hierarchical path from the testbench to a pin inside the macro model."""
+    return f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
+
+
+# ------------------------------------------------------------
 # Outputs
 # ------------------------------------------------------------
 def expectations(chains, record):
@@ -222,20 +249,33 @@ def expectations(chains, record):
     return lengths, inverts
 
 
-def write_include(path, lengths, inverts):
+def write_include(path, lengths, inverts, banks):
     with open(path, "w") as out:
         out.write(f"localparam int CHAIN_COUNT = {len(lengths)};\n")
         out.write("localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{" + ", ".join(map(str, lengths)) + "};\n")
         out.write("localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{" + ", ".join(map(str, inverts)) + "};\n")
         out.write(f"localparam int CHAIN_LONGEST = {max(lengths)};\n")
 
+        # The probes read the pins inside each macro, so an open pin shows
+        # as unknown rather than taking the value of some other net.
+        out.write(f"localparam int BANK_COUNT = {len(banks)};\n")
+        out.write("localparam string BANK_NAME [BANK_COUNT] = '{"
+                  + ", ".join(f'"{plain(bank["name"])}"' for bank in banks) + "};\n")
+        out.write("wire [BANK_COUNT-1:0] bank_ce;\n")
+        out.write("wire [BANK_COUNT-1:0] bank_we;\n")
+        for index, bank in enumerate(banks):
+            out.write(f"assign bank_ce[{index}] = {reference(bank['name'], 'ce_in')};\n")
+            out.write(f"assign bank_we[{index}] = {reference(bank['name'], 'we_in')};\n")
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--banks", type=int, default=8)
+    parser.add_argument("--bank-cell", default="fakeram_256x64")
     parser.add_argument("--record", help="chain report of the stitch stage")
-    parser.add_argument("--include", help="SystemVerilog include with the expected chains")
+    parser.add_argument("--include", help="SystemVerilog include with the expected chains and bank probes")
     parser.add_argument("--report", help="trace report")
     args = parser.parse_args()
 
@@ -244,9 +284,11 @@ def main():
     if args.record and not record:
         sys.exit(f"no chains in {args.record}")
     chains, findings = check(netlist, args.chains, record)
+    banks, bank_findings = find_banks(netlist, args.bank_cell, args.banks)
+    findings += bank_findings
     lengths, inverts = expectations(chains, record)
     if args.include:
-        write_include(args.include, lengths, inverts)
+        write_include(args.include, lengths, inverts, banks)
 
     lines = [f"{'chain':<6} {'traced':>7} {'recorded':>9} {'lockups':>8} {'inverts':>8}  status"]
     for entry in chains:
@@ -255,6 +297,11 @@ def main():
         lines.append(f"{entry['chain']:<6} {entry['length']:>7} {recorded:>9} {entry['lockups']:>8} "
                      f"{entry['inverts']:>8}  {status}")
     lines.append(f"scan flops in netlist {len(netlist.flops())}, on chains {sum(e['length'] for e in chains)}")
+    lines.append("")
+    lines.append(f"{'bank':<34} {'ce_in':<20} we_in")
+    for bank in banks:
+        lines.append(f"{plain(bank['name']):<34} {plain(bank['nets']['ce_in']) or '-':<20} "
+                     f"{plain(bank['nets']['we_in']) or '-'}")
     lines += [f"FAIL {finding}" for finding in findings[:50]]
     if len(findings) > 50:
         lines.append(f"FAIL and {len(findings) - 50} more findings")

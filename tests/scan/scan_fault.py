@@ -9,7 +9,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from scan_trace import Netlist, plain, trace_chain
+from scan_trace import OUTPUT_PINS, Netlist, plain, trace_chain
 
 FAULTS = {
     "swap": "two flops of chain 3 exchange their scan inputs, which cuts a loop out of the chain",
@@ -18,6 +18,7 @@ FAULTS = {
     "tie": "one flop of chain 7 takes its scan input from a constant",
     "lockup": "the lockup latch of chain 3 is bypassed",
     "enable": "one flop of chain 1 has its scan enable tied low",
+    "bank_enable": "the chip enable of every bank is no longer held off by scan_en",
 }
 
 
@@ -41,6 +42,33 @@ def chain_flops(netlist, chain):
     if trace["broken"]:
         sys.exit(f"chain {chain} is already broken: {trace['broken']}")
     return trace["stages"]
+
+
+def hold_off_gate(netlist, bank):
+    """The gate nearest the bank's ce_in, and its input that comes from
+    scan_en with the value that input has in functional mode."""
+    net = netlist.pins[bank].get("ce_in", "")
+    for _ in range(len(netlist.cells)):
+        if net in netlist.aliases:
+            net = netlist.aliases[net]
+        elif net in netlist.drivers and netlist.kind(netlist.drivers[net][0]) in ("buffer", "inverter"):
+            net = netlist.pins[netlist.drivers[net][0]]["A"]
+        else:
+            break
+    if net not in netlist.drivers:
+        sys.exit(f"ce_in of {plain(bank)} is driven by no gate")
+    gate = netlist.drivers[net][0]
+    inputs = []
+    for pin, source in netlist.pins[gate].items():
+        if pin in OUTPUT_PINS:
+            continue
+        root, inverts = netlist.source(source)
+        if root == "scan_en":
+            inputs.append((pin, inverts))
+    if len(inputs) != 1:
+        sys.exit(f"{netlist.cells[gate]} {plain(gate)} before ce_in of {plain(bank)} "
+                 f"has {len(inputs)} inputs from scan_en, not one")
+    return gate, inputs[0][0], inputs[0][1]
 
 
 def main():
@@ -76,6 +104,22 @@ def main():
         victim = [name for kind, name in chain_flops(netlist, 1) if kind == "flop"][1500]
         text = connect(text, victim, "SE", "1'b0")
         detail = plain(victim)
+    elif args.fault == "bank_enable":
+        # Each bank has its own gate for ce & ~scan_en (an AND2 of the access
+        # and the inverted scan_en tree). Its scan_en input is tied to the
+        # value it has in functional mode, so the access reaches ce_in in
+        # shift too, while the scan_en tree and every other load stay as
+        # they are.
+        banks = sorted((name for name, cell in netlist.cells.items() if cell == "fakeram_256x64"), key=plain)
+        if len(banks) != 8:
+            sys.exit(f"{len(banks)} bank macros found, 8 expected")
+        edits = []
+        for bank in banks:
+            gate, pin, functional = hold_off_gate(netlist, bank)
+            if (gate, pin) not in edits:
+                text = connect(text, gate, pin, f"1'b{functional}")
+                edits.append((gate, pin))
+        detail = ", ".join(f"{plain(gate)}.{pin}" for gate, pin in edits)
     else:
         stages = chain_flops(netlist, 3)
         index = next(i for i, (kind, _) in enumerate(stages) if kind == "latch")

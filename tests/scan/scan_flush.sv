@@ -5,7 +5,8 @@
 
 module scan_flush;
 
-    // Chain lengths and inversions traced from the netlist under test
+    // Chain lengths and inversions traced from the netlist under test, and
+    // probes on the enable pins of its banks
     `include "scan_chains.svh"
 
     // ============================================================
@@ -79,6 +80,61 @@ module scan_flush;
     bit   sent [CHAIN_COUNT][CYCLES];
     logic seen [CHAIN_COUNT][CYCLES];
 
+    // ============================================================
+    // Bank enables
+    // ============================================================
+    // ce_in and we_in of the macro are active high, and a write needs both.
+    // A cycle counts as high or unknown for a pin when the pin is so at any
+    // moment of that cycle, glitches included. we_in is not held off in
+    // shift and follows the scanned write register, so only ce_in and the
+    // write strobe decide the result.
+    localparam int BANKS = 8;
+
+    bit watching = 1'b0;
+    bit ce_high_flag    [BANK_COUNT];
+    bit ce_unknown_flag [BANK_COUNT];
+    bit we_high_flag    [BANK_COUNT];
+    bit we_unknown_flag [BANK_COUNT];
+    bit write_flag      [BANK_COUNT];
+    int ce_high    [BANK_COUNT];
+    int ce_unknown [BANK_COUNT];
+    int we_high    [BANK_COUNT];
+    int we_unknown [BANK_COUNT];
+    int writes     [BANK_COUNT];
+    int watched = 0;
+
+    function automatic void sample_banks();
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            ce_high_flag[bank]    |= bank_ce[bank] === 1'b1;
+            ce_unknown_flag[bank] |= $isunknown(bank_ce[bank]);
+            we_high_flag[bank]    |= bank_we[bank] === 1'b1;
+            we_unknown_flag[bank] |= $isunknown(bank_we[bank]);
+            write_flag[bank]      |= bank_ce[bank] !== 1'b0 && bank_we[bank] !== 1'b0;
+        end
+    endfunction
+
+    function automatic void close_bank_cycle();
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            ce_high[bank]    += ce_high_flag[bank];
+            ce_unknown[bank] += ce_unknown_flag[bank];
+            we_high[bank]    += we_high_flag[bank];
+            we_unknown[bank] += we_unknown_flag[bank];
+            writes[bank]     += write_flag[bank];
+            ce_high_flag[bank]    = 1'b0;
+            ce_unknown_flag[bank] = 1'b0;
+            we_high_flag[bank]    = 1'b0;
+            we_unknown_flag[bank] = 1'b0;
+            write_flag[bank]      = 1'b0;
+        end
+        watched++;
+    endfunction
+
+    always @(bank_ce, bank_we) begin
+        if (watching) begin
+            sample_banks();
+        end
+    end
+
     // The tester drives clk and pclk as one clock. pclk is moved by lead_ps
     // ahead of clk (or behind it, when negative), so that a lockup latch
     // has to hold its bit against either clock arriving first.
@@ -86,8 +142,10 @@ module scan_flush;
         realtime start;
         realtime pclk_rise;
         pclk_rise = CLOCK_RISE - lead_ps / 1000.0;
+        watching = 1'b1;
         for (int cycle = 0; cycle < CYCLES; cycle++) begin
             start = $realtime;
+            sample_banks();
             for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
                 sent[chain][cycle] = cycle < PREFIX ? FLUSH_BITS[cycle % 4] : 1'($urandom);
                 scan_in[chain] = sent[chain][cycle];
@@ -113,6 +171,7 @@ module scan_flush;
                 end
             join
             #(start + PERIOD - $realtime);
+            close_bank_cycle();
         end
     endtask
 
@@ -180,6 +239,24 @@ module scan_flush;
         end
     endtask
 
+    int bank_failures = 0;
+    int bank_results  = 0;
+
+    task automatic check_banks();
+        bit pass;
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            pass = watched == FLUSHES * CYCLES && ce_high[bank] == 0 && ce_unknown[bank] == 0
+                   && writes[bank] == 0;
+            $display("SCAN bank %0d  %-32s  cycles %5d  ce_in high %5d unknown %5d  we_in high %5d unknown %5d  writes %5d  %s",
+                     bank, BANK_NAME[bank], watched, ce_high[bank], ce_unknown[bank],
+                     we_high[bank], we_unknown[bank], writes[bank], pass ? "pass" : "FAIL");
+            bank_results++;
+            if (!pass) begin
+                bank_failures++;
+            end
+        end
+    endtask
+
     // ============================================================
     // Sequence
     // ============================================================
@@ -195,11 +272,14 @@ module scan_flush;
         check(lead_ps);
         flush(-lead_ps);
         check(-lead_ps);
+        check_banks();
 
-        if (results != FLUSHES * CHAIN_COUNT || failures != 0) begin
-            $error("SCAN RESULT FAIL: %0d of %0d chain checks failed", failures, results);
+        if (results != FLUSHES * CHAIN_COUNT || failures != 0
+            || BANK_COUNT != BANKS || bank_results != BANKS || bank_failures != 0) begin
+            $error("SCAN RESULT FAIL: %0d of %0d chain checks and %0d of %0d bank checks failed, %0d of %0d banks found",
+                   failures, results, bank_failures, bank_results, BANK_COUNT, BANKS);
         end else begin
-            $display("SCAN RESULT PASS: %0d chain checks", results);
+            $display("SCAN RESULT PASS: %0d chain checks, %0d bank checks", results, bank_results);
         end
         $finish;
     end

@@ -43,9 +43,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so it carries twice the derate.
+# The SRAM has a typical view only, so it carries twice the derate, on
+# its delays and on its setup and hold values alike. The timer scales a
+# hold value by the early derate, so a larger hold needs an early factor
+# above one.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # ------------------------------------------------------------
 # Port delays

@@ -52,6 +52,7 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 report_timing_summary $reports/5_2_timing.rpt
+report_bank_pins $reports/5_2_bank_pins.rpt
 report_clock_tree $block $reports/5_2_clock.rpt
 report_vt_mix $block $reports/5_2_vt.rpt
 report_utilization $block $reports/5_2_utilization.rpt

@@ -41,7 +41,20 @@ report_timing_summary $reports/5_1_timing_routed.rpt
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+
+# Bank inputs get more hold margin than the rest; the constraints of the
+# final reports are the modes' own again.
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"]
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $bank_hold_uncertainty $bank_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+foreach mode {func shift} {
+    set_mode $mode
+    unset_clock_uncertainty -hold $bank_clock_pins
+}
+set_mode func
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
@@ -60,6 +73,7 @@ check_placement -verbose
 # ------------------------------------------------------------
 estimate_parasitics -global_routing
 report_timing_summary $reports/5_1_timing.rpt
+report_bank_pins $reports/5_1_bank_pins.rpt
 report_vt_mix $block $reports/5_1_vt.rpt
 report_utilization $block $reports/5_1_utilization.rpt
 

@@ -102,6 +102,33 @@ proc report_timing_summary {file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
+# Worst setup and hold slack into the banks, by scene and pin group
+proc report_bank_pins {file} {
+    global scenes
+    set banks [get_cells -filter "ref_name == fakeram_256x64" *]
+    if {![llength $banks]} {
+        error "no bank instances to report"
+    }
+    set out [open $file w]
+    puts $out [format "%-10s %-8s %12s %12s" scene pins "setup wns" "hold wns"]
+    foreach scene [dict keys $scenes] {
+        foreach group {addr_in wd_in ce_in we_in} {
+            set pins [get_pins -of_objects $banks -filter "name =~ ${group}*"]
+            set slacks {}
+            foreach delay {max min} {
+                set paths [find_timing_paths -to $pins -path_delay $delay -corner $scene -group_path_count 1]
+                lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+            }
+            puts $out [format "%-10s %-8s %12s %12s" $scene $group {*}$slacks]
+        }
+    }
+    close $out
+    foreach scene {func_ff shift_ff} {
+        report_checks -to [get_pins -of_objects $banks -filter "direction == input"] -path_delay min \
+            -corner $scene -group_path_count 1 -digits 1 >> $file
+    }
+}
+
 # Latency and skew of each clock at every corner
 proc report_clock_tree {block file} {
     global scenes

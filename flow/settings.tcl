@@ -189,6 +189,13 @@ set route_setup_margin  5
 set hold_margin         12
 set hold_buffer_percent 30
 
+# Hold into the banks is repaired at global route against a clock
+# uncertainty of 18 ps on their clock pins, the specification's 8 ps and
+# 10 ps more. Their checks come from a typical-only view, and the pins sit
+# at the end of the channel wires, where routing lost up to 5 ps of hold
+# between the repair and sign-off in run 04.
+set bank_hold_uncertainty 18
+
 # Percent of each slew and capacitance limit kept in hand for extraction
 set slew_margin         10
 set cap_margin          10

@@ -31,7 +31,7 @@ define run_stage
 	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 40 $(LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-targets scan-sim scan-sim-fault reset-sim reset-sim-fault signoff early eqcheck clean
+.PHONY: synth floorplan place cts route gds check-floorplan check-targets scan-sim scan-sim-fault reset-sim reset-sim-fault signoff early equivalence clean
 
 # ------------------------------------------------------------
 # Synthesis
@@ -153,9 +153,9 @@ signoff:
 early: $(RESULTS)/3_3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place.def
 
-eqcheck: $(RESULTS)/3_3_place.def
-	$(call run_stage,eqcheck,SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt SYNTH_STAGES=$(SYNTH_DIR)/stages \
-	    $(EQUIV_SCRIPT) $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/3_3_place.v $(BUILD)/eqcheck)
+equivalence: $(RESULTS)/3_3_place.def
+	$(call run_stage,equivalence,SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	    $(EQUIV_SCRIPT) $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/3_3_place.v $(BUILD)/equivalence)
 
 clean:
 	rm -rf $(BUILD)

@@ -40,13 +40,20 @@ step() {
     return 1
 }
 
-# A check run on a damaged input passes only when the check fails there.
+# A check run on a damaged input passes only when the check fails there
+# and says so with the given words; a crash or a missing tool is no catch.
 must_fail() {
     local name=$1
-    shift
+    local says=$2
+    shift 2
     echo "---- $name"
-    if "$@" > /dev/null 2>&1; then
+    local output
+    if output=$("$@" 2>&1); then
         echo "FAIL $name: the check passed a damaged input"
+        failed=$((failed + 1))
+    elif ! grep -q -e "$says" <<< "$output"; then
+        echo "FAIL $name: the check failed without saying '$says'"
+        echo "$output" | tail -n 5
         failed=$((failed + 1))
     else
         echo "PASS $name"
@@ -65,23 +72,25 @@ if step synthesis make synth THREADS="$threads" \
 
     # The proof runs beside the other checks, which need little of the machine.
     proof_log=build/salema_pimc/logs/equivalence.out
-    make eqcheck THREADS="$threads" > "$proof_log" 2>&1 &
+    make equivalence THREADS="$threads" > "$proof_log" 2>&1 &
     proof=$!
 
     step early-signoff make early
     step floorplan-check make check-floorplan THREADS="$threads"
 
-    must_fail floorplan-check-faults make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
+    must_fail floorplan-check-faults "^FAIL " make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
         REPORTS=build/salema_pimc/reports/faults
 
     # Own checks of targets and of the chains on the placed design, and of
     # the reset behaviour on the RTL; each must also fail on a damaged input.
     placed=build/salema_pimc/results/3_3_place
     step target-check make check-targets TARGETS_DEF=$placed.def THREADS="$threads"
-    must_fail target-check-faults make check-targets TARGETS_DEF=$placed.def \
+    must_fail target-check-faults "^FAIL placed standard cells" make check-targets TARGETS_DEF=$placed.def \
         CHECK_CASE=tests/cases/target_faults.tcl REPORTS=build/salema_pimc/reports/faults
     step scan-shift make scan-sim NETLIST=$placed.v THREADS="$threads"
-    must_fail scan-shift-faults make scan-sim-fault NETLIST=$placed.v THREADS="$threads"
+    must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads"
+    must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads" \
+        SCAN_FAULT=bank_enable
     step reset-simulation make reset-sim
     step reset-simulation-faults make reset-sim-fault
 

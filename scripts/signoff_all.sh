@@ -24,13 +24,21 @@ step() {
     fi
 }
 
-# A check run on a damaged input passes only when the check fails there.
+# A check run on a damaged input passes only when the check fails there
+# and says so with the given words; a crash or a missing tool is no catch.
 must_fail() {
     local name=$1
-    shift
+    local says=$2
+    shift 2
     echo "---- $name"
-    if "$@" > /dev/null 2>&1; then
+    local output
+    if output=$("$@" 2>&1); then
         echo "FAIL $name: the check passed a damaged input"
+        failed=$((failed + 1))
+        failures+=("$name")
+    elif ! grep -q -e "$says" <<< "$output"; then
+        echo "FAIL $name: the check failed without saying '$says'"
+        echo "$output" | tail -n 5
         failed=$((failed + 1))
         failures+=("$name")
     else
@@ -51,13 +59,14 @@ fi
 # Own checks
 # ------------------------------------------------------------
 step floorplan-check make check-floorplan THREADS="$threads"
-must_fail floorplan-check-faults make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
+must_fail floorplan-check-faults "^FAIL " make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
     REPORTS=build/salema_pimc/reports/faults
 step target-check make check-targets THREADS="$threads"
-must_fail target-check-faults make check-targets CHECK_CASE=tests/cases/target_faults.tcl \
+must_fail target-check-faults "^FAIL placed standard cells" make check-targets CHECK_CASE=tests/cases/target_faults.tcl \
     REPORTS=build/salema_pimc/reports/faults
 step scan-shift make scan-sim
-must_fail scan-shift-faults make scan-sim-fault
+must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault
+must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault SCAN_FAULT=bank_enable
 step reset-simulation make reset-sim
 step reset-simulation-faults make reset-sim-fault
 

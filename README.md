@@ -55,7 +55,7 @@ timing.
 | Power | reported | 93.7 mW at TT on the workload | signoff run 04 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff run 04 |
 | Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors listed | signoff run 04 |
-| Equivalence | proved | final netlist = synthesis (sign-off), synthesis = RTL (eqcheck) | signoff run 04, CI |
+| Equivalence | proved | final netlist = synthesis (sign-off), synthesis = RTL (equivalence proof, make equivalence) | signoff run 04, CI |
 
 Open items:
 
@@ -96,7 +96,7 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
     make synth floorplan place     # synthesis through detailed placement
     make cts route gds             # clock trees, routing, GDS
     make check-floorplan early     # floorplan and scan check, early sign-off
-    make eqcheck                   # placed netlist against the RTL
+    make equivalence               # placed netlist against the RTL
     make signoff                   # every result from the sources, sign-off and the own checks
     bash .ci/run                   # what CI runs on every landing
 

@@ -533,14 +533,14 @@ shift mode the tester drives clk and pclk as one clock. A chain of buffers
 ahead of the pclk tree therefore brings its mean arrival to that of the
 clk tree, so that paths between the two domains keep their hold in shift
 without padding. The mean arrivals at the registers of the routed block,
-as sign-off gives them (run 04), are listed below.
+as sign-off gives them (run 05), are listed below.
 
 ============  ==============  ==============
 Corner        clk             pclk
 ============  ==============  ==============
-SS            382 ps          392 ps
-TT            285 ps          271 ps
-FF            229 ps          201 ps
+SS            403 ps          438 ps
+TT            299 ps          303 ps
+FF            239 ps          225 ps
 ============  ==============  ==============
 
 11 Internal interfaces

@@ -1,18 +1,19 @@
 name,figure,value
+salema_pimc,bench_cancellation_db,11.15
 salema_pimc,bench_rx_latency_cycles,2
 salema_pimc,bench_sample_cycles,10
 salema_pimc,bench_sustained_end_ns,34305.1
 salema_pimc,bench_sustained_start_ns,1826.4
-salema_pimc,cell_area_um2,15652.1
+salema_pimc,cell_area_um2,15773.3
 salema_pimc,core_area_um2,36130.4
 salema_pimc,die_area_um2,37791.4
-salema_pimc,excepted_endpoints,188
+salema_pimc,excepted_endpoints,186
 salema_pimc,exceptions,12
-salema_pimc,hold_slack_ns,0.006876
+salema_pimc,hold_slack_ns,0.009846
 salema_pimc,max_delays_ns,10.8138
 salema_pimc,period_ns,0.8138
-salema_pimc,power_mw,93.6855
-salema_pimc,setup_slack_ns,0.024323
-salema_pimc,synth_cells,90037
-salema_pimc,timed_endpoints,69486
-salema_pimc,wire_length_um,928142
+salema_pimc,power_mw,93.1972
+salema_pimc,setup_slack_ns,0.021951
+salema_pimc,synth_cells,90247
+salema_pimc,timed_endpoints,69484
+salema_pimc,wire_length_um,919155

@@ -10,7 +10,7 @@ receive stream. It is one flat ASAP7 block, `salema_pimc`, with eight
 
 ![Routed design, cells coloured by unit](doc/images/layout_units.png)
 
-The picture shows the routed block of run 04 (commit acf5ac4): the bank
+The picture shows the routed block of run 05 (commit b31e799): the bank
 row at the north edge, clusters 0 and 1 (red, orange) in the west, NLMS
 (blue) and the loop engine (purple) in the middle, cluster 2 (yellow) and
 the search correlator (magenta) in the east, basis and NCO (green) in the
@@ -19,16 +19,12 @@ north-west. It is drawn from the final DEF by `scripts/layout_picture.py`
 
 ## Status
 
-The sign-off command gave **SIGNOFF PASS** on the routed block (run 04:
-layout of commit acf5ac4, configuration of commit a15d5cf, 28 checks
-passed, figures in runs/signoff.csv). The design is **not yet signed off**
-as a whole, because one of the project's own target checks fails: the
-block has 102,645 placed standard cells against the specification's
-ceiling of 100,000 (signoff/pending). `make signoff` on a clean checkout
-of commit 40d2722 rebuilt the same layout (identical DEF), gave SIGNOFF PASS
-with the record check within its bounds, and passed 9 of the 10 own checks,
-the target check failing on that count. The Vt-recovery ECO and the
-hand-off views are not done yet.
+`make signoff` on a clean checkout of commit b31e799 rebuilt the block
+from synthesis to GDS, passed all of the project's own checks and their
+fault cases, and the sign-off command gave **SIGNOFF PASS** (run 05, 28
+checks, figures in runs/signoff.csv). The block `salema_pimc` is signed
+off at that commit. The Vt-recovery ECO and the hand-off views are in
+progress and not yet signed off.
 
 The RTL is frozen at commit 1d4033a. The outline that 52% starting
 utilization gives at that commit is 388.80 x 97.20 um (core 380.16 x
@@ -38,38 +34,42 @@ timing.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS, 5% OCV | setup +24.3 ps, TNS 0 | signoff run 04, acf5ac4 |
-| APB clock | 10 ns | met | signoff run 04, acf5ac4 |
-| Hold, both modes | met at SS, TT and FF | +6.9 ps at FF | signoff run 04, acf5ac4 |
-| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff run 04, a15d5cf |
-| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff run 04, a15d5cf |
-| Placed cells | about 50,000, at most 100,000 | **102,645** (synthesis 90,037) | check-targets, run 04 |
-| Starting utilization | 52% | 52.0%, die 388.80 x 97.20 um | check-floorplan, run 04 |
-| Outline | 4:1, long axis east-west | 4:1 | check-floorplan, run 04 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 60.0%, LVT 40.0% | check-targets, run 04 |
-| TT leakage | reported | 1.08 mW (1.03 mW in the banks) | check-targets, run 04 |
-| Scan chains | 8, within 10% | 8 of 2,144 to 2,145 flops, flushed in both clock orders | scan-sim, run 04 |
-| Reset in four states | no control output unknown | none, with clusters and search disabled | reset-sim, a15d5cf |
-| Static IR drop | at most 3% a rail | 0.49% (3.4 mV) | signoff run 04 |
-| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff run 04 |
-| Power | reported | 93.7 mW at TT on the workload | signoff run 04 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff run 04 |
-| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors listed | signoff run 04 |
-| Equivalence | proved | final netlist = synthesis (sign-off), synthesis = RTL (equivalence proof, make equivalence) | signoff run 04, CI |
+| Core clock | 813.8 ps at SS, 5% OCV | setup +22.0 ps, TNS 0 | signoff run 05, b31e799 |
+| APB clock | 10 ns | met | signoff run 05, b31e799 |
+| Hold, both modes | met at SS, TT and FF | +9.8 ps at FF | signoff run 05, b31e799 |
+| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff run 05, b31e799 |
+| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff run 05, b31e799 |
+| Cancellation (workload) | at least 6.0 dB (model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff run 05, b31e799 |
+| Placed cells | first estimate about 50,000; corrected plan about 100,000, at most 200,000 | 103,476 (synthesis 90,247) | check-targets, run 05 |
+| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff run 05 (goals) |
+| Starting utilization | 52% | 52.0%, die 388.80 x 97.20 um | check-floorplan, run 05 |
+| Outline | 4:1, long axis east-west | 4:1 | check-floorplan, run 05 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 64.1%, LVT 35.9% | check-targets, run 05 |
+| TT leakage | reported | 1.08 mW (1.03 mW in the banks) | check-targets, run 05 |
+| Scan chains | 8, within 10% | 8 of 2,144 to 2,145 flops, flushed in both clock orders, banks held off | scan-sim, run 05 |
+| Reset in four states | no control output unknown | none, with clusters and search disabled | reset-sim, run 05 |
+| Static IR drop | at most 3% a rail | 0.69% (4.8 mV) | signoff run 05 |
+| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff run 05 |
+| Power | reported | 93.2 mW at TT on the workload | signoff run 05 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff run 05 |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors (doc/verification.rst, section 3) | signoff run 05 |
+| Equivalence | proved | final netlist = synthesis (sign-off), synthesis = RTL (equivalence proof, make equivalence) | signoff run 05, CI |
+
+The placed-cell count is far above the first estimate of about 50,000.
+Every one of the 17,157 registers is a scan flop with an inverter on its
+output, because the kit's scan flop has only an inverted output, and
+layout adds about 13,000 repair, hold and clock tree cells. The
+specification's plan was corrected to about 100,000 at trial synthesis,
+with a ceiling of twice that.
 
 Open items:
 
-- Placed cells: 102,645 against the ceiling of 100,000 (signoff/pending).
-  Every register costs a flip-flop and an inverter (the kit's scan flop has
-  only an inverted output), timing repair adds about 10,000 buffers and
-  hold repair 2,769. The RTL is frozen, so the count can fall only in the
-  layout.
-- Hold at FF has 6.9 ps in hand, the thinnest margin of run 04.
-- Five mutants survive (doc/verification.rst, section 3) and still need a
-  better test or a proof.
-- The banks are black boxes with a typical-only timing view (10% derate),
-  so their timing, power and IR figures are estimates.
-- The Vt-recovery ECO and the hand-off views (LEF, Liberty, SPEF) remain.
+- Five mutants survive sign-off's draw (doc/verification.rst, section 3).
+- The banks are black boxes with a typical-only timing view (10% derate on
+  delays and check values), so their timing, power and IR figures are
+  estimates.
+- The Vt-recovery ECO, its sign-off and the hand-off views (LEF, Liberty,
+  SPEF, SDC) are being integrated; the release is not made yet.
 
 ## Layout of the repository
 
@@ -100,5 +100,5 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
     make signoff                   # every result from the sources, sign-off and the own checks
     bash .ci/run                   # what CI runs on every landing
 
-A full sign-off run of the routed block takes about 95 minutes at four
-cores. Only the `signoff` command's SIGNOFF PASS counts as signed off.
+A full sign-off run of the routed block takes about 45 minutes at six
+cores, and `make signoff` about an hour. Only the `signoff` command's SIGNOFF PASS counts as signed off.

@@ -109,10 +109,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def scripts/def_to_gds.py
 # ------------------------------------------------------------
 # CHECK_CASE names a script that damages the design first, as the cases
 # under tests/cases do; the check must then fail.
+# CHECK_DB names a later database of the block, such as the ECO's.
+CHECK_DB ?=
+
 check-floorplan: $(RESULTS)/3_3_place.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "== check_floorplan"
-	@CHECK_CASE=$(CHECK_CASE) $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	@CHECK_CASE=$(CHECK_CASE) CHECK_DB=$(CHECK_DB) $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; cat $(REPORTS)/check_floorplan.rpt 2>/dev/null || tail -n 20 $(LOGS)/check_floorplan.log; exit $$status
 
 # Vt mix and TT leakage, which sign-off does not measure
@@ -175,3 +178,123 @@ ci-flow:
 
 picture: $(RESULTS)/6_final.def
 	python3 scripts/layout_picture.py $(RESULTS)/6_final.def doc/images/layout_units.png
+
+# ------------------------------------------------------------
+# Vt-recovery ECO
+# ------------------------------------------------------------
+# The ECO reads the routed block by path and never rebuilds it, so a new
+# layout of the block starts the ECO again.
+VT_BUILD   := build/$(DESIGN)_vt
+VT_RESULTS := $(VT_BUILD)/results
+VT_REPORTS := $(VT_BUILD)/reports
+VT_LOGS    := $(VT_BUILD)/logs
+VT_THREADS := 4
+
+define run_vt_stage
+	@mkdir -p $(VT_LOGS) $(VT_RESULTS) $(VT_REPORTS)
+	@echo "== $(1)"
+	@$(2) > $(VT_LOGS)/$(1).log 2>&1 || (tail -n 40 $(VT_LOGS)/$(1).log; exit 1)
+endef
+
+.PHONY: eco
+
+eco: $(VT_RESULTS)/6_final.gds $(VT_REPORTS)/before/check_targets.rpt $(VT_REPORTS)/after/check_targets.rpt
+	@cat $(VT_REPORTS)/eco_vt.rpt $(VT_REPORTS)/before/check_targets.rpt $(VT_REPORTS)/after/check_targets.rpt
+
+$(VT_RESULTS)/6_final.def: $(RESULTS)/5_2_route.odb $(RESULTS)/6_final.spef flow/eco_vt.tcl \
+        flow/reports.tcl flow/plan.tcl $(FLOW_SETTINGS) $(FLOW_MODES)
+	$(call run_vt_stage,6_1_eco_vt,FLOW_ECO_SOURCE=$(RESULTS) FLOW_RESULTS=$(VT_RESULTS) \
+	    FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(VT_THREADS) $(PNR) $(PNR_FLAGS) flow/eco_vt.tcl)
+
+$(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/6_final.def scripts/def_to_gds.py
+	$(call run_vt_stage,6_2_gds,$(PYTHON_EXE) scripts/def_to_gds.py $(KIT)/KLayout/asap7.lyt \
+	    $(VT_RESULTS)/6_final.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram_.*')
+
+# Vt mix and TT leakage of the block as routed, and after the ECO
+$(VT_REPORTS)/before/check_targets.rpt: $(RESULTS)/5_2_route.odb flow/check_targets.tcl
+	@mkdir -p $(VT_REPORTS)/before
+	$(call run_vt_stage,6_3_targets_before,TARGETS_DEF=$(RESULTS)/6_final.def \
+	    FLOW_REPORTS=$(VT_REPORTS)/before FLOW_THREADS=$(VT_THREADS) $(PNR) $(PNR_FLAGS) flow/check_targets.tcl)
+
+$(VT_REPORTS)/after/check_targets.rpt: $(VT_RESULTS)/6_final.def flow/check_targets.tcl
+	@mkdir -p $(VT_REPORTS)/after
+	$(call run_vt_stage,6_4_targets_after,TARGETS_DEF=$(VT_RESULTS)/6_final.def \
+	    FLOW_REPORTS=$(VT_REPORTS)/after FLOW_THREADS=$(VT_THREADS) $(PNR) $(PNR_FLAGS) flow/check_targets.tcl)
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+# Views of the routed block after the Vt-recovery ECO, or of any routed
+# database given by VIEWS_ODB, VIEWS_DEF and VIEWS_GDS. Each timing corner
+# is written in a session of its own. VIEWS_SPEF, when given, replaces the
+# extraction in every corner's session.
+VIEWS_FROM    ?= build/$(DESIGN)_vt/results
+VIEWS_ODB     ?= $(firstword $(wildcard $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/5_2_route.odb) $(VIEWS_FROM)/6_final.odb)
+VIEWS_DEF     ?= $(VIEWS_FROM)/6_final.def
+VIEWS_GDS     ?= $(VIEWS_FROM)/6_final.gds
+VIEWS_SPEF    ?=
+VIEWS_DIR     ?= build/views
+VIEWS_THREADS ?= 4
+VIEWS_STEM    := $(VIEWS_DIR)/$(DESIGN)
+
+VIEW_SDC      := $(VIEWS_STEM)_func.sdc $(VIEWS_STEM)_shift.sdc
+VIEW_ABSTRACT := $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM)_phys.v
+VIEW_CORNERS  := $(foreach corner,ss ff,$(VIEWS_STEM)_$(corner).lib $(VIEWS_STEM)_$(corner).spef)
+VIEW_FILES    := $(VIEW_SDC) $(VIEW_ABSTRACT) $(VIEW_CORNERS) $(VIEWS_STEM).gds
+
+# Small views that the repository keeps, as built
+VIEWS_KEPT    := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+VIEWS_ENV = FLOW_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)/work \
+    VIEWS_SDC=$(VIEWS_DIR)/work/model_func.sdc VIEWS_SPEF=$(VIEWS_SPEF)
+
+define run_view
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	@echo "== views $(1)"
+	@$(VIEWS_ENV) VIEWS_PART=$(1) $(PNR) $(PNR_FLAGS) flow/views.tcl > $(VIEWS_DIR)/logs/views_$(1).log 2>&1 \
+	    || (tail -n 40 $(VIEWS_DIR)/logs/views_$(1).log; exit 1)
+endef
+
+.PHONY: views views-update check-views check-views-fault
+
+views: $(VIEW_FILES)
+
+$(VIEWS_STEM)_%.sdc: constraints/%.sdc scripts/view_sdc.py $(VIEWS_FROM)/6_final.sdc
+	python3 scripts/view_sdc.py $< $@ --reference $(VIEWS_FROM)/6_final.sdc
+
+# The models are written against the mode's own port budgets.
+$(VIEWS_DIR)/work/model_func.sdc: constraints/func.sdc scripts/view_sdc.py
+	python3 scripts/view_sdc.py $< $@
+
+$(VIEW_ABSTRACT) &: $(VIEWS_ODB) flow/views.tcl flow/plan.tcl $(FLOW_SETTINGS) scripts/view_stamp.py
+	$(call run_view,abstract)
+	python3 scripts/view_stamp.py $(VIEWS_DIR)/work/$(DESIGN).lef $(VIEWS_STEM).lef "Block abstract of $(DESIGN)"
+	python3 scripts/view_stamp.py $(VIEWS_DIR)/work/$(DESIGN).v $(VIEWS_STEM).v "Netlist of $(DESIGN) without physical cells"
+	python3 scripts/view_stamp.py $(VIEWS_DIR)/work/$(DESIGN)_phys.v $(VIEWS_STEM)_phys.v "Netlist of $(DESIGN) with supplies and physical cells"
+
+$(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef $(VIEWS_STEM)_%.timing: $(VIEWS_ODB) $(VIEWS_DIR)/work/model_func.sdc \
+        flow/views.tcl flow/plan.tcl $(FLOW_SETTINGS) scripts/view_stamp.py
+	$(call run_view,$*)
+	python3 scripts/view_stamp.py $(VIEWS_DIR)/work/$(DESIGN)_$*.lib $(VIEWS_STEM)_$*.lib "Timing model of $(DESIGN), $* corner"
+	python3 scripts/view_stamp.py $(VIEWS_DIR)/work/$(DESIGN)_$*.spef $(VIEWS_STEM)_$*.spef "Parasitics of $(DESIGN), $* corner"
+	cp $(VIEWS_DIR)/work/$(DESIGN)_$*.timing $(VIEWS_STEM)_$*.timing
+
+$(VIEWS_STEM).gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT))
+	@mkdir -p views
+	cp $^ views/
+
+# The views against the DEF and the functional port budgets. The fault
+# cases damage copies of the views, and each must fail the check.
+CHECK_VIEWS_ARGS = --def $(VIEWS_DEF) --lef $(VIEWS_STEM).lef --sdc constraints/func.sdc \
+    --corner ss $(VIEWS_STEM)_ss.lib $(VIEWS_STEM)_ss.timing \
+    --corner ff $(VIEWS_STEM)_ff.lib $(VIEWS_STEM)_ff.timing
+
+check-views: $(VIEWS_STEM).lef $(VIEWS_STEM)_ss.timing $(VIEWS_STEM)_ff.timing
+	python3 scripts/check_views.py $(CHECK_VIEWS_ARGS) --report $(VIEWS_DIR)/check_views.rpt
+
+check-views-fault: $(VIEWS_STEM).lef $(VIEWS_STEM)_ss.timing $(VIEWS_STEM)_ff.timing
+	python3 tests/cases/view_faults.py $(VIEWS_DIR)/faults $(CHECK_VIEWS_ARGS)

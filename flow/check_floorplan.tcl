@@ -16,7 +16,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [corner_libs SS] {
     read_liberty $lib
 }
-read_db $results/3_3_place.odb
+set database $results/3_3_place.odb
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+    set database $::env(CHECK_DB)
+}
+read_db $database
 
 # A test case may change the design or the settings before the checks.
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -392,6 +396,8 @@ judge "$target_chains chains within [expr {round(100 * $target_balance)}]% ($sho
 # Verdict
 # ------------------------------------------------------------
 set out [open $reports/check_floorplan.rpt w]
+puts $out "database $database"
+puts $out ""
 set failed 0
 foreach entry $results_table {
     lassign $entry name faults

@@ -75,5 +75,19 @@ step reset-simulation-faults make reset-sim-fault
 # ------------------------------------------------------------
 step signoff signoff run signoff/salema_pimc.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
 
+# ------------------------------------------------------------
+# Vt-recovery ECO and hand-off views
+# ------------------------------------------------------------
+eco=build/salema_pimc_vt/results/6_final
+if step eco make eco; then
+    step eco-floorplan-check make check-floorplan CHECK_DB=$eco.odb REPORTS=build/salema_pimc_vt/reports/floorplan
+    step eco-target-check make check-targets TARGETS_DEF=$eco.def REPORTS=build/salema_pimc_vt/reports/targets
+    step eco-scan-shift make scan-sim NETLIST=$eco.v THREADS="$threads"
+    step views make views
+    step views-check make check-views
+    step views-check-faults make check-views-fault
+    step signoff-eco signoff run signoff/salema_pimc_vt.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
+fi
+
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]

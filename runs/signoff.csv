@@ -17,3 +17,21 @@ salema_pimc,setup_slack_ns,0.021951
 salema_pimc,synth_cells,90247
 salema_pimc,timed_endpoints,69484
 salema_pimc,wire_length_um,919155
+salema_pimc_vt,bench_cancellation_db,11.15
+salema_pimc_vt,bench_rx_latency_cycles,2
+salema_pimc_vt,bench_sample_cycles,10
+salema_pimc_vt,bench_sustained_end_ns,34305.1
+salema_pimc_vt,bench_sustained_start_ns,1826.4
+salema_pimc_vt,cell_area_um2,15773.3
+salema_pimc_vt,core_area_um2,36130.4
+salema_pimc_vt,die_area_um2,37791.4
+salema_pimc_vt,excepted_endpoints,186
+salema_pimc_vt,exceptions,12
+salema_pimc_vt,hold_slack_ns,0.009846
+salema_pimc_vt,max_delays_ns,10.8138
+salema_pimc_vt,period_ns,0.8138
+salema_pimc_vt,power_mw,92.8283
+salema_pimc_vt,setup_slack_ns,0.021117
+salema_pimc_vt,synth_cells,90247
+salema_pimc_vt,timed_endpoints,69484
+salema_pimc_vt,wire_length_um,919155

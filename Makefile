@@ -176,8 +176,11 @@ ci-function:
 ci-flow:
 	bash .ci/flow.sh
 
-picture: $(RESULTS)/6_final.def
-	python3 scripts/layout_picture.py $(RESULTS)/6_final.def doc/images/layout_units.png
+# The picture shows the database that is handed off, after the ECO.
+PICTURE_DEF ?= build/$(DESIGN)_vt/results/6_final.def
+
+picture: $(PICTURE_DEF)
+	python3 scripts/layout_picture.py $(PICTURE_DEF) doc/images/layout_units.png
 
 # ------------------------------------------------------------
 # Vt-recovery ECO
@@ -298,3 +301,28 @@ check-views: $(VIEWS_STEM).lef $(VIEWS_STEM)_ss.timing $(VIEWS_STEM)_ff.timing
 
 check-views-fault: $(VIEWS_STEM).lef $(VIEWS_STEM)_ss.timing $(VIEWS_STEM)_ff.timing
 	python3 tests/cases/view_faults.py $(VIEWS_DIR)/faults $(CHECK_VIEWS_ARGS)
+
+# ------------------------------------------------------------
+# Surviving mutants
+# ------------------------------------------------------------
+# Each survivor of the sign-off draw must be proved not to change the
+# ports. The bank clock gate mutant is proved on the whole block, the
+# others unit by unit. A proof that ends without an answer is printed as
+# OPEN and fails the target. MUTANT_CASE names one proof that takes its
+# port-changing fault case from tests/cases/mutant_faults instead, and
+# the target must then fail.
+MUTANT_DIR  := build/mutant_proof
+MUTANT_CASE ?=
+MUTANT_BANK  = $(if $(filter bank_gate_test_enable,$(MUTANT_CASE)),tests/cases/mutant_faults,tests/mutants)
+MUTANT_ARGS  = $(if $(filter-out bank_gate_test_enable,$(MUTANT_CASE)),\
+               --patch $(MUTANT_CASE)=tests/cases/mutant_faults/$(MUTANT_CASE).patch)
+
+.PHONY: mutant-proof
+
+mutant-proof:
+	@mkdir -p $(MUTANT_DIR)
+	@status=0; \
+	bash tools/mutant_proof.sh $(MUTANT_BANK)/bank_gate_test_enable.patch $(MUTANT_DIR)/bank_gate_test_enable \
+	    || status=1; \
+	python3 tests/mutants/prove.py --work $(MUTANT_DIR) $(MUTANT_ARGS) || status=1; \
+	exit $$status

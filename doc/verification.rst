@@ -6,7 +6,7 @@ Salema-PIMC verification
 ===========
 
 The top-level testbench (pimc_tb) was written from the specification and the
-interface by an engineer who did not write the RTL. It drives the ports at
+interface document, apart from the RTL. It drives the ports at
 the clock period that sign-off gives, configures the block over an APB4
 driver, and compares every residual and every register read with the
 reference model (pimc_model_pkg), which was written from the specification
@@ -21,7 +21,8 @@ The runs are listed below. Each has a watchdog and repeats from its seed.
 Run             Content
 ==============  ===============================================================
 workload        All clusters, search, NLMS (m = 3, DELTA = 4096) and loops on a
-                synthetic PIM scenario; FIGURE sample_cycles, rx_latency_cycles
+                synthetic PIM scenario; FIGURE sample_cycles, rx_latency_cycles,
+                cancellation_db
 registers       Reset values, access, byte strobes, PSLVERR map, STATUS W1C,
                 SEARCH_HIGH read order while the accumulators run
 core_reset      Core reset alone in traffic and in a transfer, shortest rst_n
@@ -41,8 +42,9 @@ envelope        Every envelope segment at each scale, full-scale saturation
 2 Results
 =========
 
-The figures below come from sign-off runs on commit 8e3a94e (bench,
-coverage and mutants, each in its own run).
+The figures below come from the sign-off run of the ECO'd block (run 06,
+commit f9265cf). Bench, coverage and mutants gave the same figures in run 05
+of the block.
 
 =========================  ======================================
 Item                       Result
@@ -50,35 +52,232 @@ Item                       Result
 bench                      12 of 12 runs pass
 bench_sample_cycles        10
 bench_rx_latency_cycles    2
+bench_cancellation_db      11.15
 coverage                   99.6% of lines, 98.0% of branches
-mutants                    45 caught, 3 proved equivalent, 5 survived
+mutants                    90% of the draw and of the control
+                           mutants; 5 survivors (section 3)
 =========================  ======================================
 
-The bench also passes in the team's simulator. It was seen to fail on a
+The bench also passes in the flow's simulator. It was seen to fail on a
 port-level fault wrapper in eleven ways (latency, a value bit, a spurious
 valid, the PSLVERR map, read data, irq, a missing pready, a transfer served
 in reset, PRDATA with PSLVERR, SAMPLE_COUNT) and on a real RTL fault, where
 a cluster disabled in mid-stream stalled the NLMS engine.
 
+2.1 Workload cancellation
+-------------------------
+
+The workload run measures the block's cancellation as the receive-in power
+over the residual power on rx_out, summed over the 500 receive samples of
+periods 3500 to 3999 and given in dB. It prints the result as
+``FIGURE cancellation_db`` and fails below 6.0 dB. The receive-in power
+includes the receive noise, so the figure cannot exceed the ratio of
+receive-in power to receive noise power (37.3 dB at seed 1). The scenario
+is listed below.
+
+=======================  ====================================================
+Parameter                Value
+=======================  ====================================================
+Clusters                 3 (from the ID register), D = 14, 91 and 2 with
+                         mu = 512, 512 and 0
+Search delays            18, 95, 6 and 594
+NLMS                     m = 3, DELTA = 4096
+Delay-locked loop        On, step 2
+Envelope scale           2, PWA_B slope 4096 and offset 4096, PWA_A at reset
+NCO                      NCO_FCW = 3 x 2^18 (3/64 of a turn per sample)
+Transmit                 Uniform noise of +/-9000 per part through the filter
+                         (1 2 4 6 7 6 4 2 1) / 16
+Receive terms            Third order at 24.25 samples, gain (1400, -800)/4096;
+                         third order at 101.5, (-500, 700)/4096; linear at 12,
+                         (60, 90)/4096; third order at 600.75, (200, 150)/4096
+Receive noise            Uniform, +/-20 per part
+Receive phase            Drawn from the seed (8 at seed 1)
+Length                   4000 periods, cancellation over the last 500
+=======================  ====================================================
+
+The testbench also sums the reference model's own residual over the same
+receive samples and reports the model's figure beside the design's. The
+figures below were taken with the simulator on the bench of commit
+34afab9 and, for seed 1, by sign-off in Verilator.
+
+==========================================  ===================  ==================
+Run                                         Figure               Source
+==========================================  ===================  ==================
+Model, seed 1 (receive phase 8)             11.15 dB             Simulator and
+                                                                 sign-off
+Design, seed 1                              11.15 dB, every      Same runs
+                                            residual bit-exact
+Model, the 43 seeds from 2 to 48 that       6.63 to 14.40 dB     Simulator
+converge
+Model, seeds 34, 40, 44 and 47              -26.2 to -23.1 dB    Simulator
+==========================================  ===================  ==================
+
+The bar of 6.0 dB lies 5.15 dB under the model's figure at seed 1, and
+below the model's figure at every seed up to 48 that converges. It
+replaces a bar of 3 dB on the reduction of residual power. The model
+diverges at seeds 34, 40, 44 and 47, and the design follows it bit for bit,
+so the workload fails at those seeds. This is a weakness of the scenario's
+step size (m = 3 is the largest step that converges at seed 1), and is
+listed in section 5. The third-order term at 600.75 samples has no cluster
+when three clusters are built, and it limits the figure. Without that term
+the model reaches 22.0 dB at seed 1. The bar was seen to fail with NLMS
+step m = 10 in place of 3 (4.48 dB, which the former bar let pass) in both
+simulators, with NLMS disabled (0.00 dB) and with an empty measurement
+window.
+
 3 Surviving mutants
 ===================
 
-The five survivors of the sign-off draw are listed below. They still need a
-better test or a proof. Four invert a reset value of a register that appears
-to be loaded before any use. That reading comes from the RTL and was not
-proved.
+Five mutants of the sign-off draw survive the bench. Sign-off runs of the
+mutants check alone on commits dfdaad9 and b9c2978 drew the same five as the
+runs of section 2, with the numbers below. Each is proved in section 3.2 not to
+change the ports of the block, so no test can catch it. The RTL and the draw
+are unchanged. Sign-off still counts the five as survivors, since its own
+proof leaves a mutant that is undecided after about a minute as one.
 
-=============================================  ============================================
-Mutant                                         Reading
-=============================================  ============================================
-u_nlms.stream_slot reset value, bit 0          Loaded at the first window before use
-u_loop.act_history reset value, bit 2          Shifted in before any use
-u_cancel.pair_q reset value                    Loaded at the sum phase before the held sum
-g_cluster[2].u_cluster.product_last reset      Loaded before use
-Bank clock gate test enable inverted           The bank clock then runs in every cycle, but
-                                               the chip enable still blocks the access; only
-                                               power changes
-=============================================  ============================================
+The mutants are listed below as the patches in ``tests/mutants`` apply them.
+Mutants 13 and 98 do not touch a reset value.
+
+====  =====================================  ======================================
+No.   Register or pin, RTL line              Change
+====  =====================================  ======================================
+6     u_nlms.stream_slot,                    Resets to 1 instead of 0 (bit 0 of the
+      pimc_nlms.v:117                        reset constant inverted)
+13    u_loop.act_history,                    Bit 2 of the next value inverted in
+      pimc_loop.v:458                        every cycle, so bit 2 is 1 in reset
+                                             and toggles in every cycle between
+                                             period ends
+17    SE of u_hist.g_bank[0].u_gate,         Test enable of bank 0's clock gate
+      pimc_clock_gate.v:12                   inverted, so with scan_en low the
+                                             gate is open in every cycle
+98    u_cancel.pair_q[1],                    Write enable of pair_q[1] inverted.
+      pimc_cancel.v:106                      It loads its sum in every cycle but
+                                             phase 8, and also in reset, where
+                                             this write comes after the reset's
+                                             and wins
+103   g_cluster[2].u_cluster.product_last,   Resets to 1 instead of 0
+      pimc_cluster.v:721
+====  =====================================  ======================================
+
+3.1 Why the ports do not change
+-------------------------------
+
+Mutant 6. stream_slot is loaded at every stream start, and only then does a
+stream write the window store. Before the first start it reaches in_slot,
+gain_sum_slot and power_done_slot only while in_valid and the done flags are
+low, where nothing reads them.
+
+Mutant 13. A period has ten cycles, so bit 2 toggles nine times between two
+period ends, and the value that shifts into bit 3 at a period end is the one
+written. Only at the first period end after a reset does bit 3 take a wrong
+value, which reaches act_history[4] at the second and is used at the third.
+There err_valid, which gates it into armed, is still low, since the first
+error is valid after the fourth period end.
+
+Mutant 17. The bank's chip enable is the gate's own enable, so with the gate
+open in every cycle the bank still reads and writes only when it is
+accessed, and its read data hold in between. In shift the chip enable is
+held off whatever the gate does.
+
+Mutant 98. pair_q[1] holds cluster 2's masked estimate. The mutant loads it
+at the end of phase 7 and holds it through phase 8, where the RTL loads it.
+Cluster 2's estimate changes only at its turn at the end of phase 6 and the
+mask only at a period end, so both load the same value before the held sum
+takes it at the end of phase 9. The loads in other phases and in reset are
+overwritten before that.
+
+Mutant 103. After a reset the mutant's product_last is 1, so estimate_ready
+rises once and estimate_done takes the accumulator, which has no reset and
+may still hold the last window's sum. That value reaches est_i of cluster 2
+two turns later, so the cluster's own port does change (bounded model
+checking saw it 33 cycles from a start of zeros). The canceller sums
+cluster 2 in period P + 3 only if it was enabled in period P, at least three
+period ends after the reset. Its enable changes only at a period start, so
+its clock runs through period P and its window arrives in phase 6 of P. That
+window's estimate replaces the stale one in estimate_done in phase 5 of
+P + 2, and the turns of P + 2 and P + 3 pass it on to est_i before the sum
+in phase 8 of P + 3.
+
+3.2 Proofs
+----------
+
+Mutant 17 is proved on the whole block by the equivalence checker, register
+by register, with the bank model of the sign-off configuration inside the
+design, scan_en held low and pulses on clocks and resets not looked for
+(``tools/mutant_proof.sh``).
+
+The other four are proved unit by unit with Yosys and ABC
+(``tests/mutants/prove.py``). Each unit is built twice, as written and
+mutated, on common inputs, from a start of zeros as in sign-off's own
+proofs, with the reset free in every cycle. Every clock gate is taken as a
+load enable, which is how the kit's latched gate acts at a clock edge. Step A
+proves a relation between the two copies, for mutant 103 as a chain of six
+lemmas, each under the ones before it, and step B proves the outputs equal
+while the relation holds. Where a unit's inputs must keep an order, the
+order is assumed, and each assumption is proved as a guarantee of the unit
+that drives those inputs in the top, written from the same terms. Before the
+steps, bounded model checking must reach a cover under the assumptions and
+see the mutant differ from the RTL, so that neither the assumptions nor the
+patch can leave a proof empty. A step is decided only by ABC's status 1 for
+a proof or 0 for a counterexample, and a counterexample counts only from a
+try that keeps the assumptions.
+
+The guarantees are listed below. All units are built with three clusters,
+as in the top.
+
+=====================  ================  =========================================
+Guarantee              Unit              Content
+=====================  ================  =========================================
+seq_order              pimc_seq          Phase 0 to 9 in order while running,
+                                         never running in the cycle after a
+                                         reset, seq_start only while idle
+regs_enable_steady     pimc_regs         Cluster enables change only after a
+                                         reset, while the sequencer waits, or at
+                                         the end of phase 9 (assumes seq_order)
+hist_window_arrival    pimc_hist         Window of cluster 2 exactly five cycles
+                                         after a phase 1 with no reset between
+                                         (assumes seq_order)
+cluster_estimate_turn  pimc_cluster, 2   Estimate of cluster 2 changes only after
+                                         a reset or its turn in phase 6
+cancel_error_start     pimc_cancel       err_valid low until the fourth period
+                                         end after a reset (assumes seq_order)
+=====================  ================  =========================================
+
+The results below come from one run of ``make mutant-proof`` on the RTL of
+commit dfdaad9 (unchanged in b9c2978), which passed in 18 minutes. Each
+proof was also run with a fault case of its own in place of the mutant
+(``tests/cases/mutant_faults``), written to change the ports, and failed
+there, as the last column shows. For mutant 98 this was ``make mutant-proof
+MUTANT_CASE=cancel_pair_q``, which failed. For mutants 6 and 103 bounded
+model checking found no difference at the outputs within its 300 s, so only
+the failed step is shown. With the window arrival of cluster 2 taken out of
+its assumptions, lemma 4 of mutant 103 fails at frame 40, so that assumption
+carries the proof.
+
+====  ==================================  ========================  ====================
+No.   Proof                               Result                    Fault case
+====  ==================================  ========================  ====================
+6     pimc_nlms: slots agree where a      Proved, steps A and B     Step A disproved
+      write or done flag uses them
+13    pimc_loop: armed agrees             Proved, steps A and B     Outputs differ at
+      (seq_order, cancel_error_start)                               frame 69
+17    Whole block                         Proved, exit 0 with a     Not equivalent,
+                                          checked certificate       exit 1
+98    pimc_cancel: held sum agrees        Proved, steps A and B     Outputs differ at
+      (seq_order, cluster_estimate_turn)                            frame 42
+103   Cluster 2 with the canceller: pair  Proved, six lemmas and    Lemma 0 disproved
+      sums agree (seq_order,              step B
+      regs_enable_steady,
+      hist_window_arrival)
+====  ==================================  ========================  ====================
+
+The proofs leave the following unchecked. A power-up state that the inputs
+cannot reach from zeros is not covered, while a reset in mid-traffic is. The
+units are taken to be wired as in the top, with one core reset and the
+sequencer's outputs to each, which was read from the RTL and not proved. The
+gate cell itself is not in the unit proofs. The equivalence checker gave no
+answer on mutant 6 in its reset mode (exit 2 after 733 s of a 900 s budget),
+and it was not run on mutants 13, 98 and 103.
 
 4 Own checks
 ============
@@ -86,7 +285,9 @@ Bank clock gate test enable inverted           The bank clock then runs in every
 Sign-off does not trace scan chains, run the reset in four states or count
 the Vt mix, so the project checks these with its own scripts. Each was seen
 to fail on a damaged input, and ``make signoff`` runs each on its good and
-damaged inputs. The results below are on the routed block of run 04.
+damaged inputs. A damaged input counts as caught only where the check
+fails with its own failure message. The results below are on the routed
+block of run 05 and, where marked, on the ECO'd block of run 06.
 
 .. list-table::
    :header-rows: 1
@@ -99,29 +300,57 @@ damaged inputs. The results below are on the routed block of run 04.
      - Traces every chain of the final netlist against the stitch report,
        then flushes 0011 and random bits through all eight with pclk 300 ps
        ahead of clk and 300 ps behind it
-     - 8 chains of 2,144 to 2,145 flops, 16 of 16 chain checks pass; six
-       kinds of damaged netlist fail
+     - 8 chains of 2,144 to 2,145 flops, 16 of 16 chain checks pass, on
+       both blocks; seven kinds of damaged netlist fail
+   * - Bank enables in shift (make scan-sim)
+     - ce_in and we_in at the pins of all eight fakeram_256x64 banks,
+       through both flushes of the scan shift simulation
+     - 8 of 8 banks pass with ce_in low in all 4,930 cycles, on both
+       blocks; the copy with the scan_en hold-off removed fails all 8
    * - Reset in four states (make reset-sim)
      - RTL from X through both resets and about 40 periods with every
        cluster and the search disabled; every clock gate and bank enable,
        the cluster estimates into the sum and the control outputs
      - All known; 3 of 3 copies with a removed reset fail
-   * - Vt mix and leakage (make check-targets)
-     - Share of SLVT and RVT over placed standard cells without fill, tap and
-       decap; TT leakage of cells and banks
-     - SLVT 0%, RVT 60.0%, LVT 40.0%; 1.082 mW; the SLVT swap case fails
+   * - Size, Vt mix and leakage (make check-targets)
+     - Placed standard cells against the ceiling of the specification's
+       limits; share of SLVT and RVT over placed standard cells without
+       fill, tap and decap; TT leakage of cells and banks
+     - 103,476 cells; SLVT 0%, RVT 64.1% (80.2% after the ECO); 1.079 mW
+       (1.064 mW after the ECO); the bad input fails all four
    * - Floorplan and scan (make check-floorplan)
      - Utilization at the floorplan, outline, bank row, keep-outs, pin
        sides, routing layers, chain count and balance
-     - 7 of 7 pass; the fault case passes none of the 7
+     - 7 of 7 pass, on both blocks; the fault case passes none of the 7
+   * - Hand-off views (make check-views)
+     - Abstract against the DEF, timing models against the port budgets
+       and the block's own slack (doc/integration.rst, section 6.2)
+     - Pass on the ECO'd block; 13 of 13 damaged copies fail
+   * - Surviving mutants (make mutant-proof)
+     - The proofs of section 3.2
+     - 5 of 5 proved; each fault case fails
+
+The scan shift simulation also watches the chip enable (ce_in) and write
+enable (we_in) pins of every bank through both flushes. Both are active
+high on the macro. A bank fails when its ce_in is high or unknown at any
+moment of a cycle, or when a write strobe (ce_in and we_in both not low)
+is seen, and the run fails when fewer than eight banks or their pins are
+found. The specification holds only the chip enables off in shift, so
+we_in follows the scanned write register there. It is high in 3,688 of the
+4,930 cycles and is reported without deciding the result. The damaged copy
+(SCAN_FAULT=bank_enable) ties the scan_en input of each bank's hold-off
+gate to its functional value, and all eight banks then fail with ce_in
+high in 3,614 to 3,701 cycles.
 
 The scan simulation runs without delays, so only the tester's skew between
 the clocks is seen there. Hold on the shift paths is judged by sign-off in
-the shift mode. The check does not show that the banks stay disabled during
-shift.
+the shift mode.
 
 5 Not checked
 =============
+
+The workload's NLMS diverges at 4 of the 48 seeds tried (section 2.1), in
+the model and the design alike, and the bench runs seed 1 only.
 
 A STATUS set and a write-one-to-clear in the same core cycle cannot be
 aimed at from the APB side, so that order is not tested at the top.

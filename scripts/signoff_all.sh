@@ -69,6 +69,9 @@ must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault
 must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault SCAN_FAULT=bank_enable
 step reset-simulation make reset-sim
 step reset-simulation-faults make reset-sim-fault
+step mutant-proofs make mutant-proof
+must_fail mutant-proof-faults "prove: [0-9]* of [0-9]* proved" python3 tests/mutants/prove.py cancel_pair_q \
+    --work build/mutant_proof_case --patch cancel_pair_q=tests/cases/mutant_faults/cancel_pair_q.patch
 
 # ------------------------------------------------------------
 # Sign-off

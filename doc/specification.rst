@@ -543,6 +543,22 @@ TT            299 ps          303 ps
 FF            239 ps          225 ps
 ============  ==============  ==============
 
+10.5 Vt recovery
+----------------
+
+Synthesis and repair map to RVT and LVT only, and the routed block meets
+the Vt mix without SLVT (run 05: RVT 64.1%). The Vt-recovery ECO on the
+closed database therefore recovers leakage. It moves LVT cells outside the
+clock trees to their RVT twins in place, where every scene keeps 35 ps of
+setup slack in the flow's timer and no hold, slew, capacitance or fanout
+figure gets worse. The twins share outline, pins and obstructions, so no
+cell moves and no wire changes. The 35 ps are the routing stage's 5 ps
+and 30 ps for the long nets across the strip, where the flow's extraction
+reads up to 28 ps less delay than sign-off's. In run 06 the ECO moved
+16,671 cells, which gave RVT 80.2% and cut the TT leakage of the standard
+cells from 47.9 to 32.9 uW. The banks draw 1,031 uW of the block's TT
+leakage, so the block's total falls from 1.079 to 1.064 mW.
+
 11 Internal interfaces
 ======================
 

@@ -11,7 +11,8 @@ in ps, overflow is global routing's over the real tracks, and DRC counts
 the router's and the deck's markers beyond those of stock blocks. Area is
 that of the placed standard cells in um2. A record of each run stands
 beside this table, and runs/signoff.csv holds the figures of the last
-recorded sign-off run (run 05).
+recorded sign-off run of each configuration (salema_pimc from run 05,
+salema_pimc_vt from run 06).
 
 ====  ==================  =======  ==============  =========  ========  ====  ========  ====  =================
 Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold  Overflow  DRC   Area (um2)
@@ -22,4 +23,6 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold  Ov
 03    03_first_signoff    2af1f46  sign-off, FAIL  +28.3      0         -209  0         0     15,707 cells
 04    04_signoff_pass     acf5ac4  sign-off, PASS  +24.3      0         +6.9  0         0     15,652 cells
 05    05_bank_checks      b31e799  sign-off, PASS  +22.0      0         +9.8  0         0     15,773 cells
+06    06_vt_eco           f9265cf  ECO sign-off,   +21.1      0         +9.8  0         0     15,773 cells
+                                   PASS
 ====  ==================  =======  ==============  =========  ========  ====  ========  ====  =================

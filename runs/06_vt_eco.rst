@@ -136,7 +136,23 @@ default  78 of 390       0           44,967 in 13 rules
 3        78 of 390       0           44,872 in 14 rules
 =======  ==============  ==========  ========================
 
-5 Not checked
+5 Release run
+=============
+
+Commit b9c2978 holds the record of section 4. The release run,
+``signoff run signoff/salema_pimc_vt.toml --release -j 6``, ran on that
+commit in the same build and ended with SIGNOFF PASS in 47 minutes: 31
+checks passed, the record check (20 figures within their bounds) among
+them, and antenna, levels and faults had nothing to judge.
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  frozen       20 of 20 items passed, 621 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS salema_pimc_vt: 31 passed; not applicable: antenna, levels, faults
+
+6 Not checked
 =============
 
 The ECO's own timing covers SS and FF; TT was judged by sign-off only.

@@ -10,21 +10,33 @@ receive stream. It is one flat ASAP7 block, `salema_pimc`, with eight
 
 ![Routed design, cells coloured by unit](doc/images/layout_units.png)
 
-The picture shows the routed block of run 05 (commit b31e799): the bank
-row at the north edge, clusters 0 and 1 (red, orange) in the west, NLMS
-(blue) and the loop engine (purple) in the middle, cluster 2 (yellow) and
-the search correlator (magenta) in the east, basis and NCO (green) in the
-north-west. It is drawn from the final DEF by `scripts/layout_picture.py`
+The picture shows the hand-off database, the routed block after the
+Vt-recovery ECO of run 06 (commit f9265cf): the bank row at the north
+edge, clusters 0 and 1 (red, orange) in the west, NLMS (blue) and the loop
+engine (purple) in the middle, cluster 2 (yellow) and the search
+correlator (magenta) in the east, basis and NCO (green) in the north-west.
+It is drawn from the final DEF by `scripts/layout_picture.py`
 (`make picture`).
 
 ## Status
 
-`make signoff` on a clean checkout of commit b31e799 rebuilt the block
-from synthesis to GDS, passed all of the project's own checks and their
-fault cases, and the sign-off command gave **SIGNOFF PASS** (run 05, 28
-checks, figures in runs/signoff.csv). The block `salema_pimc` is signed
-off at that commit. The Vt-recovery ECO and the hand-off views are in
-progress and not yet signed off.
+**Release 1.0 is commit b9c2978.** The release run of the ECO'd block,
+`signoff run signoff/salema_pimc_vt.toml --release`, gave **SIGNOFF PASS**
+with 31 checks passed, the record check among them, and nothing open
+(run 06). The commits after b9c2978 change no RTL, constraint, layout
+script, sign-off configuration or view; they add the mutant proofs to
+`make signoff`, and the documents. The hand-off database is the block after the Vt-recovery
+ECO, and the views below are built from it.
+
+The block `salema_pimc` was signed off first. `make signoff` on a clean
+checkout of commit b31e799 rebuilt it from synthesis to GDS, passed every
+one of the project's own checks and their fault cases, and the sign-off
+command gave **SIGNOFF PASS** (run 05, 28 checks). The Vt-recovery ECO
+then moved 16,671 LVT cells to their RVT twins in place on that routed
+database. Its own configuration, `signoff/salema_pimc_vt.toml`, gave
+**SIGNOFF PASS** (run 06, 30 checks, with the frozen parts and the
+rebuilt views judged), and the own checks passed on the ECO'd database
+too. Both runs are recorded in runs/signoff.csv.
 
 The RTL is frozen at commit 1d4033a. The outline that 52% starting
 utilization gives at that commit is 388.80 x 97.20 um (core 380.16 x
@@ -32,28 +44,31 @@ utilization gives at that commit is 388.80 x 97.20 um (core 380.16 x
 does not arise, and sign-off's timing of the flat layout is the block's
 timing.
 
-| Target (specification) | Limit | Measured | Run, commit |
+The targets of the specification are listed below against the hand-off
+database, the block after the ECO.
+
+| Target (specification) | Limit | Measured after the ECO | Run |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS, 5% OCV | setup +22.0 ps, TNS 0 | signoff run 05, b31e799 |
-| APB clock | 10 ns | met | signoff run 05, b31e799 |
-| Hold, both modes | met at SS, TT and FF | +9.8 ps at FF | signoff run 05, b31e799 |
-| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff run 05, b31e799 |
-| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff run 05, b31e799 |
-| Cancellation (workload) | at least 6.0 dB (model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff run 05, b31e799 |
-| Placed cells | first estimate about 50,000; corrected plan about 100,000, at most 200,000 | 103,476 (synthesis 90,247) | check-targets, run 05 |
-| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff run 05 (goals) |
-| Starting utilization | 52% | 52.0%, die 388.80 x 97.20 um | check-floorplan, run 05 |
-| Outline | 4:1, long axis east-west | 4:1 | check-floorplan, run 05 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 64.1%, LVT 35.9% | check-targets, run 05 |
-| TT leakage | reported | 1.08 mW (1.03 mW in the banks) | check-targets, run 05 |
-| Scan chains | 8, within 10% | 8 of 2,144 to 2,145 flops, flushed in both clock orders, banks held off | scan-sim, run 05 |
+| Core clock | 813.8 ps at SS, 5% OCV | setup +21.1 ps, TNS 0 | signoff, run 06 |
+| APB clock | 10 ns | met | signoff, run 06 |
+| Hold, both modes | met at SS, TT and FF | +9.8 ps at FF | signoff, run 06 |
+| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 06 |
+| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 06 |
+| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 06 |
+| Placed cells | first estimate about 50,000; corrected plan about 100,000, at most 200,000 | 103,476 (synthesis 90,247) | check-targets, run 06 |
+| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 06 |
+| Starting utilization | 52% | 52.0%, die 388.80 x 97.20 um | check-floorplan, run 06 |
+| Outline | 4:1, long axis east-west | 4:1 | check-floorplan, run 06 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 80.2%, LVT 19.8% | check-targets, run 06 |
+| TT leakage | reported before and after the ECO | 1.079 mW before, 1.064 mW after (standard cells 47.9 to 32.9 uW, banks 1,031 uW) | check-targets, run 06 |
+| Scan chains | 8, within 10% | 8 of 2,144 to 2,145 flops, flushed in both clock orders, banks held off | scan-sim, run 06 |
 | Reset in four states | no control output unknown | none, with clusters and search disabled | reset-sim, run 05 |
-| Static IR drop | at most 3% a rail | 0.69% (4.8 mV) | signoff run 05 |
-| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff run 05 |
-| Power | reported | 93.2 mW at TT on the workload | signoff run 05 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff run 05 |
-| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors (doc/verification.rst, section 3) | signoff run 05 |
-| Equivalence | proved | final netlist = synthesis (sign-off), synthesis = RTL (equivalence proof, make equivalence) | signoff run 05, CI |
+| Static IR drop | at most 3% a rail | 0.69% (4.8 mV) | signoff, run 06 |
+| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers (three window draws) | signoff, run 06 |
+| Power | reported | 92.8 mW at TT on the workload | signoff, run 06 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff, run 06 |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors, each proved not to change the ports (`make mutant-proof`) | signoff, run 06 |
+| Equivalence | proved | final netlist = synthesis (sign-off), synthesis = RTL (equivalence proof, make equivalence) | signoff, run 06; CI |
 
 The placed-cell count is far above the first estimate of about 50,000.
 Every one of the 17,157 registers is a scan flop with an inverter on its
@@ -62,14 +77,34 @@ layout adds about 13,000 repair, hold and clock tree cells. The
 specification's plan was corrected to about 100,000 at trial synthesis,
 with a ceiling of twice that.
 
-Open items:
+## Hand-off views
 
-- Five mutants survive sign-off's draw (doc/verification.rst, section 3).
+`make views` builds the views from the ECO'd database into build/views:
+the block abstract (LEF), Liberty models at SS and FF (each written in a
+session with that corner alone, from constraints without port drivers),
+the GDS, the netlist with and without physical cells, SPEF at each corner
+and the SDC of each mode. The LEF, the two Liberty files and the two SDC
+files are kept in `views/` and must equal a rebuild (sign-off's rebuilt
+check); `make views-update` refreshes them. `make check-views` holds the
+views to the DEF and to the port budgets. doc/integration.rst, section 6,
+describes them and how the chip uses them.
+
+## Open items
+
+- Five mutants survive sign-off's draw, which still counts them. Each is
+  proved not to change the block's ports (`make mutant-proof`,
+  doc/verification.rst, section 3), from a start of zeros and with the
+  units wired as in the top.
 - The banks are black boxes with a typical-only timing view (10% derate on
   delays and check values), so their timing, power and IR figures are
   estimates.
-- The Vt-recovery ECO, its sign-off and the hand-off views (LEF, Liberty,
-  SPEF, SDC) are being integrated; the release is not made yet.
+- The workload's NLMS diverges, in the model and the design alike, at 4 of
+  48 seeds tried (doc/verification.rst); the bench runs seed 1.
+- The hold margin at FF is 9.8 ps, on a scan input.
+- `make signoff` now runs the block and the ECO in one go (about two
+  hours); that whole sequence has not yet been run from one clean
+  checkout. Run 05 ran the block part from a clean checkout, and run 06
+  the ECO part in the same build.
 
 ## Layout of the repository
 
@@ -97,8 +132,11 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
     make cts route gds             # clock trees, routing, GDS
     make check-floorplan early     # floorplan and scan check, early sign-off
     make equivalence               # placed netlist against the RTL
+    make eco                       # Vt-recovery ECO on the routed block
+    make views check-views         # hand-off views and their check
     make signoff                   # every result from the sources, sign-off and the own checks
     bash .ci/run                   # what CI runs on every landing
 
-A full sign-off run of the routed block takes about 45 minutes at six
-cores, and `make signoff` about an hour. Only the `signoff` command's SIGNOFF PASS counts as signed off.
+A full sign-off run takes about 45 minutes at six cores, and
+`make signoff` (block, ECO, views, both sign-offs) about two hours. Only
+the `signoff` command's SIGNOFF PASS counts as signed off.

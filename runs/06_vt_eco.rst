@@ -152,7 +152,26 @@ them, and antenna, levels and faults had nothing to judge.
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS salema_pimc_vt: 31 passed; not applicable: antenna, levels, faults
 
-6 Not checked
+6 Make signoff from a clean checkout
+====================================
+
+``make signoff`` then ran on a fresh clone of commit aa56048, which adds
+the mutant proofs to it (``THREADS=8 SIGNOFF_CORES=8``), in 102 minutes.
+It rebuilt the block and the ECO to GDS with DEFs identical to those of
+runs 05 and 06, and all 21 of its steps passed: the layout, the
+floorplan, target, scan shift (with both damaged netlists) and reset
+checks with their fault cases, the mutant proofs and one of their fault
+cases, the block's sign-off, the ECO, the floorplan, target and scan
+shift checks on the ECO'd database, the views with their check and its
+damaged copies, and the ECO's sign-off.
+
+::
+
+    SIGNOFF PASS salema_pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS salema_pimc_vt: 31 passed; not applicable: antenna, levels, faults
+    signoff: 21 passed, 0 failed
+
+7 Not checked
 =============
 
 The ECO's own timing covers SS and FF; TT was judged by sign-off only.

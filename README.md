@@ -36,7 +36,12 @@ then moved 16,671 LVT cells to their RVT twins in place on that routed
 database. Its own configuration, `signoff/salema_pimc_vt.toml`, gave
 **SIGNOFF PASS** (run 06, 30 checks, with the frozen parts and the
 rebuilt views judged), and the own checks passed on the ECO'd database
-too. Both runs are recorded in runs/signoff.csv.
+too. Both runs are recorded in runs/signoff.csv. Then `make signoff` on
+a clean checkout of commit aa56048 rebuilt the block and the ECO to GDS
+(identical DEFs), built and checked the views, passed all 21 of its steps
+(own checks, fault cases and mutant proofs included) and gave SIGNOFF PASS
+for both configurations, with the record check within bounds (29 and 31
+checks, 102 minutes; run 06, section 6).
 
 The RTL is frozen at commit 1d4033a. The outline that 52% starting
 utilization gives at that commit is 388.80 x 97.20 um (core 380.16 x
@@ -101,10 +106,6 @@ describes them and how the chip uses them.
 - The workload's NLMS diverges, in the model and the design alike, at 4 of
   48 seeds tried (doc/verification.rst); the bench runs seed 1.
 - The hold margin at FF is 9.8 ps, on a scan input.
-- `make signoff` now runs the block and the ECO in one go (about two
-  hours); that whole sequence has not yet been run from one clean
-  checkout. Run 05 ran the block part from a clean checkout, and run 06
-  the ECO part in the same build.
 
 ## Layout of the repository
 

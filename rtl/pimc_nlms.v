@@ -49,6 +49,9 @@ module pimc_nlms #(
 
     localparam N     = NUM_CLUSTERS;
     localparam SLOTS = 4;
+    // Slot registers are as wide as the slot count needs, so that every
+    // write and read of the window storage names a row, from any state.
+    localparam SB    = 2;
 
     wire period_end   = seq_running & (seq_phase == 4'd9);
     wire update_latch = seq_running & (seq_phase == 4'd1);
@@ -60,7 +63,7 @@ module pimc_nlms #(
     // cluster whose window of the period before is sent in this period.
     reg [2:0] period_cluster;
     reg [2:0] served_cluster;
-    reg [2:0] period_slot;
+    reg [SB-1:0] period_slot;
     reg       enable_before;
     reg [3:0] step_before;
     reg [15:0] delta_before;
@@ -69,7 +72,7 @@ module pimc_nlms #(
         if (reset | ~seq_running) begin
             period_cluster <= 3'd0;
             served_cluster <= 3'd0;
-            period_slot    <= 3'd0;
+            period_slot    <= {SB{1'b0}};
             enable_before  <= 1'b0;
             step_before    <= 4'd0;
             delta_before   <= 16'd0;
@@ -80,7 +83,7 @@ module pimc_nlms #(
                 period_cluster <= period_cluster + 3'd1;
             end
             served_cluster <= period_cluster;
-            period_slot    <= (period_slot == SLOTS - 1) ? 3'd0 : period_slot + 3'd1;
+            period_slot    <= period_slot + 1'b1;
             enable_before  <= nlms_enable;
             step_before    <= nlms_step;
             delta_before   <= nlms_delta;
@@ -92,12 +95,12 @@ module pimc_nlms #(
     // ============================================================
     reg        stream_active;
     reg  [2:0] stream_cluster;
-    reg  [2:0] stream_slot;
+    reg  [SB-1:0] stream_slot;
     reg  [15:0] stream_delta;
 
     // Slot of the window of the period before, which this period both
     // captures and, for the window four periods older, reads
-    wire [2:0]  stream_slot_next = (period_slot == 3'd0) ? SLOTS - 1 : period_slot - 3'd1;
+    wire [SB-1:0] stream_slot_next = period_slot - 1'b1;
     wire [2:0]  source = stream_active ? stream_cluster : served_cluster;
     // Source buses padded to eight clusters, so that every index is in range
     wire [7:0]     valid_all   = {{(8-N){1'b0}}, src_valid};
@@ -117,7 +120,7 @@ module pimc_nlms #(
         if (reset) begin
             stream_active  <= 1'b0;
             stream_cluster <= 3'd0;
-            stream_slot    <= 3'd0;
+            stream_slot    <= {SB{1'b0}};
             stream_delta   <= 16'd0;
         end else begin
             if (stream_start) begin
@@ -133,7 +136,7 @@ module pimc_nlms #(
 
     reg               in_valid;
     reg  [2:0]        in_index;
-    reg  [2:0]        in_slot;
+    reg  [SB-1:0]     in_slot;
     reg  signed [15:0] in_x_real;
     reg  signed [15:0] in_x_imag;
     reg  signed [17:0] in_c_real;
@@ -143,7 +146,7 @@ module pimc_nlms #(
         if (reset) begin
             in_valid <= 1'b0;
             in_index <= 3'd0;
-            in_slot  <= 3'd0;
+            in_slot  <= {SB{1'b0}};
         end else begin
             in_valid <= take;
             in_index <= source_index;
@@ -196,7 +199,7 @@ module pimc_nlms #(
 
     reg  [21:0] gain_sum;
     reg         gain_sum_done;
-    reg  [2:0]  gain_sum_slot;
+    reg  [SB-1:0] gain_sum_slot;
     wire [5:0]  gain_sum_lo = leading_one({13'd0, gain_sum});
 
     always @(posedge clk) begin
@@ -210,7 +213,7 @@ module pimc_nlms #(
     always @(posedge clk) begin
         if (reset) begin
             gain_sum_done <= 1'b0;
-            gain_sum_slot <= 3'd0;
+            gain_sum_slot <= {SB{1'b0}};
         end else begin
             gain_sum_done <= in_valid & (in_index == 3'd7);
             gain_sum_slot <= in_slot;
@@ -246,9 +249,9 @@ module pimc_nlms #(
     reg        square_valid;
     reg        square_first;
     reg        square_last;
-    reg [2:0]  square_slot;
-    reg [2:0]  power_slot;
-    reg [2:0]  power_done_slot;
+    reg [SB-1:0] square_slot;
+    reg [SB-1:0] power_slot;
+    reg [SB-1:0] power_done_slot;
     reg [33:0] power_term;
     reg        power_valid;
     reg        power_first;
@@ -265,9 +268,9 @@ module pimc_nlms #(
             power_first  <= 1'b0;
             power_last   <= 1'b0;
             power_done   <= 1'b0;
-            square_slot  <= 3'd0;
-            power_slot   <= 3'd0;
-            power_done_slot <= 3'd0;
+            square_slot  <= {SB{1'b0}};
+            power_slot   <= {SB{1'b0}};
+            power_done_slot <= {SB{1'b0}};
         end else begin
             square_slot  <= in_slot;
             power_slot   <= square_slot;
@@ -358,9 +361,9 @@ module pimc_nlms #(
     reg signed [15:0] e_real;
     reg signed [15:0] e_imag;
     reg        read_act;
-    reg [2:0]  read_slot;
+    reg [SB-1:0] read_slot;
     reg [2:0]  read_cluster;
-    reg [7:0]  read_base;
+    reg [6:0]  read_base;
     reg [3:0]  read_count;
 
     always @(posedge clk) begin
@@ -373,16 +376,17 @@ module pimc_nlms #(
     always @(posedge clk) begin
         if (reset) begin
             read_act     <= 1'b0;
-            read_slot    <= 3'd0;
+            read_slot    <= {SB{1'b0}};
             read_cluster <= 3'd0;
-            read_base    <= 8'd0;
+            read_base    <= 7'd0;
             read_count   <= 4'd0;
         end else begin
             if (update_latch) begin
                 read_act     <= slot_act & err_valid;
                 read_slot    <= stream_slot_next;
                 read_cluster <= slot_cluster;
-                read_base    <= {4'd0, slot_step} + {3'd0, slot_lo_s} + {2'd0, slot_lo_px};
+                // at most 15 + 31 + 63 = 109, so seven bits hold it
+                read_base    <= {3'd0, slot_step} + {2'd0, slot_lo_s} + {1'd0, slot_lo_px};
                 read_count   <= 4'd8;
             end else if (read_count != 4'd0) begin
                 read_count <= read_count - 4'd1;
@@ -411,7 +415,7 @@ module pimc_nlms #(
         end
     end
 
-    wire signed [8:0]  shift_full = $signed({1'b0, read_base}) - $signed({4'd0, lo_a_read}) - 9'sd19;
+    wire signed [8:0]  shift_full = $signed({2'b0, read_base}) - $signed({4'd0, lo_a_read}) - 9'sd19;
     wire [5:0]         shift_clip = shift_full[8] ? 6'd0 : (shift_full > 9'sd63) ? 6'd63 : shift_full[5:0];
 
     reg               fetch_valid;

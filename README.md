@@ -20,6 +20,23 @@ It is drawn from the final DEF by `scripts/layout_picture.py`
 
 ## Status
 
+**Release 1.0 does not pass sign-off from a clean checkout.** `make
+signoff` on a clean checkout of commit f15201d, with an empty build folder,
+ended in SIGNOFF FAIL for both salema_pimc and salema_pimc_vt on the rtl
+check alone: 15 differences from the RTL in 64 random runs of 20,000 cycles,
+all in u_nlms.fetch_x_imag from cycle 336 of one run. Every other check,
+and the other 19 steps of `make signoff`, passed. The rtl check compares the
+final netlist with the RTL from matching random start states, not from
+reset. In the RTL of release 1.0 the NLMS slot registers are three bits wide
+for four slots, so a start with a slot at 4 to 7 writes past the end of the
+window storage; synthesis drops such a write (its warning SV-254), where
+other readers of the RTL wrap it onto a live row. Runs 05 and 06 and the
+release run passed the same check on the same layout, so release 1.0's pass
+rested on the random draw. The fix, the proof that reset never brings a
+slot past 3, and the rerun of the check at three seeds are the first part
+of release 1.1 (run 07). Release 1.0 stays buildable: `git checkout b9c2978`
+(tag release-1.0) and `make signoff` rebuild it.
+
 **Release 1.0 is commit b9c2978.** The release run of the ECO'd block,
 `signoff run signoff/salema_pimc_vt.toml --release`, gave **SIGNOFF PASS**
 with 31 checks passed, the record check among them, and nothing open

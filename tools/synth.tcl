@@ -29,12 +29,23 @@ foreach line [split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"] {
 }
 read_rtl -top $design_top {*}$rtl_files
 
-# Registers keep their RTL names, values and polarity, so that the
-# equivalence and sign-off checks pair them by name, and the scan swap
-# finds every flop as a QN cell.
-set_register_policy keep
+# Registers keep their RTL names, so that the equivalence and sign-off
+# checks pair them by name. A register may store its complement unless the
+# settings ask for the same polarity.
+set_register_policy $synth_register_policy
 set_keep_registers
-set_design_rules -same_polarity
+if {$synth_same_polarity} {
+    set_design_rules -same_polarity
+}
+
+# Shared enables become clock gates, none behind the RTL's own gates
+if {$synth_clock_gating} {
+    lassign $synth_gate_bits gate_min_bits gate_max_bits
+    set_clock_gating -cells $synth_gate_cell -min_bits $gate_min_bits -max_bits $gate_max_bits \
+        -not_behind_gates -except $synth_gate_except
+} else {
+    set_dont_use [concat $synth_dont_use ICG*]
+}
 
 # Units stay apart, so that placement guides and cell counts find them.
 set_keep_hierarchy {*}$synth_keep_modules
@@ -54,3 +65,4 @@ report_cell_usage > $out_dir/cell_usage.rpt
 report_estimate > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 write_register_record -flat $out_dir/registers.tsv
+write_register_record -flat -stored $out_dir/registers_stored.tsv

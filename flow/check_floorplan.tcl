@@ -76,14 +76,15 @@ set faults {}
 if {$core_utilization != $target_utilization} {
     lappend faults "setting core_utilization is $core_utilization"
 }
+set utilization [expr {$freeze_area_um2 / ($core_w * $core_h)}]
+if {![near $utilization $target_utilization 0.005]} {
+    lappend faults [format "the area at RTL freeze fills %.1f%% of the core" [expr {100 * $utilization}]]
+}
 set property [odb::dbDoubleProperty_find $block synthesized_area_um2]
 if {$property eq "NULL"} {
     lappend faults "the database holds no synthesized area"
 } else {
-    set utilization [expr {[$property getValue] / ($core_w * $core_h)}]
-    if {![near $utilization $target_utilization 0.005]} {
-        lappend faults [format "synthesized cells and banks fill %.1f%% of the core" [expr {100 * $utilization}]]
-    }
+    set netlist_utilization [expr {[$property getValue] / ($core_w * $core_h)}]
 }
 judge "utilization at floorplan" $faults
 
@@ -100,6 +101,19 @@ foreach {name w h} [list core $core_w $core_h die [expr {$die_x2 - $die_x1}] [ex
     }
 }
 judge "outline 4:1, long axis east-west" $faults
+
+# The outline fixed at RTL freeze
+set faults {}
+foreach {name box width height x y} [list \
+        die  $die  $die_width  $die_height  0 0 \
+        core $core $core_width $core_height $core_margin_x $core_margin_y] {
+    lassign $box x1 y1 x2 y2
+    if {![near $x1 $x 0.001] || ![near $y1 $y 0.001] || ![near [expr {$x2 - $x1}] $width 0.001] || ![near [expr {$y2 - $y1}] $height 0.001]} {
+        lappend faults [format "%s is %.3f x %.3f um at %.3f %.3f, fixed at %.3f x %.3f um at %.3f %.3f" \
+            $name [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1 $width $height $x $y]
+    }
+}
+judge [format "outline of RTL freeze, die %.2f x %.2f um" $die_width $die_height] $faults
 
 # ------------------------------------------------------------
 # Bank row
@@ -411,6 +425,9 @@ foreach entry $results_table {
     incr failed [expr {[llength $faults] > 0}]
 }
 puts $out "[expr {[llength $results_table] - $failed}] passed, $failed failed"
+if {[info exists netlist_utilization]} {
+    puts $out [format "figure utilization of this netlist at floorplan %.1f %%" [expr {100 * $netlist_utilization}]]
+}
 close $out
 if {$failed} {
     error "$failed floorplan and scan checks failed, listed in $reports/check_floorplan.rpt"

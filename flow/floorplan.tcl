@@ -29,8 +29,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------
-# The core holds the synthesized cells and the banks at the starting
-# utilization, as a rectangle four times as wide as it is tall.
+# The outline is the one fixed at RTL freeze; the synthesized area of this
+# netlist stays with the database, so that the checks can report it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,20 +42,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+odb::dbDoubleProperty_create $block synthesized_area_um2 [expr {$cell_area + $macro_area}]
+
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
 }
-set site_w     [to_um [$site getWidth]]
-set site_h     [to_um [$site getHeight]]
-set core_area  [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_h     [expr {round(sqrt($core_area / $core_aspect) / $site_h) * $site_h}]
-set core_w     [expr {round($core_aspect * $core_h / $site_w) * $site_w}]
-set die_w      [expr {$core_w + 2 * $core_margin_x}]
-set die_h      [expr {$core_h + 2 * $core_margin_y}]
-
-# The synthesized area stays with the database, so that later checks can
-# hold the outline to the starting utilization.
-odb::dbDoubleProperty_create $block synthesized_area_um2 [expr {$cell_area + $macro_area}]
+set site_w [to_um [$site getWidth]]
+set site_h [to_um [$site getHeight]]
+set core_w $core_width
+set core_h $core_height
+set die_w  $die_width
+set die_h  $die_height
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_w $die_h] \
@@ -171,6 +168,7 @@ puts $report [format "%-22s %10.1f um2" "banks" $macro_area]
 puts $report [format "%-22s %10.3f x %.3f um" "core" $core_w $core_h]
 puts $report [format "%-22s %10.3f x %.3f um" "die" $die_w $die_h]
 puts $report [format "%-22s %10.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+puts $report [format "%-22s %10.1f %%" "utilization at freeze" [expr {100 * $freeze_area_um2 / ($core_w * $core_h)}]]
 puts $report [format "%-22s %10.3f x %.3f um at %.3f %.3f" "bank row" $row_w $bank_h $row_x $row_y]
 dict for {group box} $regions {
     puts $report [format "%-22s %s" "region $group" [lmap value $box { format %.1f $value }]]

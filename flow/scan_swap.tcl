@@ -72,10 +72,49 @@ if {[llength $others]} {
     error "flops without a scan twin: [lsort -unique $others]"
 }
 
+# ------------------------------------------------------------
+# Clock gates of synthesis
+# ------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. In shift
+# every register must see the clock, so each gate's test enable goes to the
+# scan enable, as the RTL's own gates have it. Tie cells left unread go.
+set gates_rewired 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $enable_net} continue
+    if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                dict set ties [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        $test_pin disconnect
+    }
+    $test_pin connect $enable_net
+    incr gates_rewired
+}
+set ties_removed 0
+dict for {name tie} $ties {
+    set out_net [[lindex [$tie getITerms] 0] getNet]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+    }
+    if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $out_net
+        incr ties_removed
+    }
+}
+
 set report [open $reports/scan_swap.rpt w]
 dict for {master count} $swapped {
     puts $report [format "%-24s %6d" $master $count]
 }
+puts $report [format "%-24s %6d" "clock gates to scan_en" $gates_rewired]
+puts $report [format "%-24s %6d" "tie cells removed" $ties_removed]
 close $report
 
 write_db $results/2_2_scan_swap.odb

@@ -99,14 +99,38 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 # Synthesis
 # ------------------------------------------------------------
 # DFFHQx4 has no scan twin, and the asynchronous-reset flop has none either.
-# Scan flops come in by swap after the floorplan, and clock gates only as the
-# RTL instantiates them. The fractional drives (x1p, xp) crowd the pins and
-# stay out, as in the kit's own flow.
+# Scan flops come in by swap after the floorplan. The fractional drives (x1p,
+# xp) crowd the pins and stay out, as in the kit's own flow.
 set synth_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
-    SDF* ICG* DHL* DLL*
+    SDF* DHL* DLL*
 }
+
+# Register clock gating
+# SYNTH_CLOCK_GATING and SYNTH_SAME_POLARITY (0 or 1) override the two
+# switches below, so that each change can be judged alone.
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set synth_clock_gating  [setting_from_env SYNTH_CLOCK_GATING 1]
+set synth_gate_cell     ICGx1_ASAP7_75t_R
+set synth_gate_bits     {8 16}
+
+# Port registers stay on the ungated tree, so that port timing and the
+# mean arrival that the port budgets count from stay as in release 1.0.
+set synth_gate_except {
+    u_apb/*
+    u_basis/tx_valid_q* u_basis/tx_i_q* u_basis/tx_q_q*
+    u_cancel/rx_*
+}
+
+# Registers keep their RTL names and polarity, and none is dropped or
+# joined for being constant or equal to another. Letting them store their
+# complement took no inverter off the QN outputs (run 08), so it stays off.
+set synth_same_polarity   [setting_from_env SYNTH_SAME_POLARITY 1]
+set synth_register_policy [setting_from_env SYNTH_REGISTER_POLICY keep]
 
 # Repair in layout may resize scan flops, but adds no plain flop, latch or
 # clock gate.
@@ -130,6 +154,15 @@ set core_utilization  0.52
 set core_aspect       4.0
 set core_margin_y     1.08
 set core_margin_x     [expr {$core_aspect * $core_margin_y}]
+
+# The outline was fixed at RTL freeze, when the synthesized cells and the
+# banks (18,828.4 um2) filled 52% of a 4:1 core. Later netlists keep it, so
+# that the block stays a drop-in replacement with the same LEF and pins.
+set freeze_area_um2   18828.4
+set core_width        380.16
+set core_height       95.04
+set die_width         [expr {$core_width + 2 * $core_margin_x}]
+set die_height        [expr {$core_height + 2 * $core_margin_y}]
 
 set bank_pattern      {u_hist.g_bank*.u_sram.u_macro}
 set bank_count        8

@@ -61,12 +61,15 @@ fi
 step floorplan-check make check-floorplan THREADS="$threads"
 must_fail floorplan-check-faults "^FAIL " make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
     REPORTS=build/salema_pimc/reports/faults
+must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan \
+    CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=build/salema_pimc/reports/faults
 step target-check make check-targets THREADS="$threads"
 must_fail target-check-faults "^FAIL placed standard cells" make check-targets CHECK_CASE=tests/cases/target_faults.tcl \
     REPORTS=build/salema_pimc/reports/faults
 step scan-shift make scan-sim
 must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault
 must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault SCAN_FAULT=bank_enable
+must_fail scan-shift-gate-faults "scan shift FAIL" make scan-sim-fault SCAN_FAULT=gate_enable
 step reset-simulation make reset-sim
 step reset-simulation-faults make reset-sim-fault
 step mutant-proofs make mutant-proof

@@ -19,6 +19,7 @@ FAULTS = {
     "lockup": "the lockup latch of chain 3 is bypassed",
     "enable": "one flop of chain 1 has its scan enable tied low",
     "bank_enable": "the chip enable of every bank is no longer held off by scan_en",
+    "gate_enable": "one clock gate that synthesis inferred has its test enable tied low",
 }
 
 
@@ -102,6 +103,14 @@ def main():
         detail = plain(victim)
     elif args.fault == "enable":
         victim = [name for kind, name in chain_flops(netlist, 1) if kind == "flop"][1500]
+        text = connect(text, victim, "SE", "1'b0")
+        detail = plain(victim)
+    elif args.fault == "gate_enable":
+        gates = sorted((name for name, cell in netlist.cells.items()
+                        if cell.startswith("ICG") and "clockgate" in name), key=plain)
+        if not gates:
+            sys.exit("no clock gate of synthesis found")
+        victim = gates[len(gates) // 2]
         text = connect(text, victim, "SE", "1'b0")
         detail = plain(victim)
     elif args.fault == "bank_enable":

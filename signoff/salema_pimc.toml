@@ -5,10 +5,15 @@
 include = "signoff/salema_pimc.limits.toml"
 design = "design.json"
 
+# The block's build folder; -D block=FOLDER judges another build of it
+# (such as a copy of an earlier release's results) with the same settings.
+[vars]
+block = "build/salema_pimc"
+
 [files]
-synth = "build/salema_pimc/synth/salema_pimc.v"
-def   = "build/salema_pimc/results/6_final.def"
-gds   = "build/salema_pimc/results/6_final.gds"
+synth = "$block/synth/salema_pimc.v"
+def   = "$block/results/6_final.def"
+gds   = "$block/results/6_final.gds"
 
 # ------------------------------------------------------------
 # Macros
@@ -46,16 +51,6 @@ reason = "registers are word-addressed, protection is ignored, and the slave dec
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain has one lockup latch where it passes from pclk to clk registers"
-
-# ------------------------------------------------------------
-# Synthesis
-# ------------------------------------------------------------
-# The register-by-register comparison with the RTL cannot follow these;
-# the equivalence proof of the synthesized netlist against the RTL covers
-# them (make equivalence).
-[[retimed]]
-registers = ["u_nlms.read_base*", "u_nlms.read_cluster*", "u_nlms.store_*", "u_nlms.stream_slot*", "u_nlms.in_slot*"]
-reason    = "synthesis drops the bits of read_base that stay zero from reset on, and simplifies the NLMS store and slot registers by the slot values that the sequencer can reach"
 
 # ------------------------------------------------------------
 # Crossings

@@ -77,16 +77,6 @@ names  = ["scan_lockup_*"]
 reason = "each chain has one lockup latch where it passes from pclk to clk registers"
 
 # ------------------------------------------------------------
-# Synthesis
-# ------------------------------------------------------------
-# The register-by-register comparison with the RTL cannot follow these;
-# the equivalence proof of the synthesized netlist against the RTL covers
-# them (make equivalence).
-[[retimed]]
-registers = ["u_nlms.read_base*", "u_nlms.read_cluster*", "u_nlms.store_*", "u_nlms.stream_slot*", "u_nlms.in_slot*"]
-reason    = "synthesis drops the bits of read_base that stay zero from reset on, and simplifies the NLMS store and slot registers by the slot values that the sequencer can reach"
-
-# ------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------
 # Scan mode times both clocks as the one tester clock, and the resets are

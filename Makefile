@@ -326,3 +326,21 @@ mutant-proof:
 	    || status=1; \
 	python3 tests/mutants/prove.py --work $(MUTANT_DIR) $(MUTANT_ARGS) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------
+# NLMS unit against release 1.0
+# ------------------------------------------------------------
+# From reset, no slot register of release 1.0's pimc_nlms leaves the four
+# slots, and the present pimc_nlms drives the same outputs in every cycle.
+# FREEZE_CASE names a fault case in tests/cases/freeze_faults, whose proof
+# must end in a counterexample.
+FREEZE_DIR  := build/freeze_proof
+FREEZE_CASE ?= slot_past_end
+
+.PHONY: freeze-proof freeze-proof-fault
+
+freeze-proof:
+	python3 tests/freeze/prove_freeze.py --work $(FREEZE_DIR)
+
+freeze-proof-fault:
+	python3 tests/freeze/prove_freeze.py --work build/freeze_case_$(FREEZE_CASE) --case $(FREEZE_CASE)

@@ -80,6 +80,8 @@ if step synthesis make synth THREADS="$threads" \
 
     must_fail floorplan-check-faults "^FAIL " make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
         REPORTS=build/salema_pimc/reports/faults
+    must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan \
+        CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=build/salema_pimc/reports/faults
 
     # Own checks of targets and of the chains on the placed design, and of
     # the reset behaviour on the RTL; each must also fail on a damaged input.
@@ -91,8 +93,12 @@ if step synthesis make synth THREADS="$threads" \
     must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads"
     must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads" \
         SCAN_FAULT=bank_enable
+    must_fail scan-shift-gate-faults "scan shift FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads" \
+        SCAN_FAULT=gate_enable
     step reset-simulation make reset-sim
     step reset-simulation-faults make reset-sim-fault
+    step freeze-proof make freeze-proof
+    must_fail freeze-proof-fault "case slot_past_end failed as expected" make freeze-proof-fault
 
     echo "---- equivalence"
     wait "$proof"

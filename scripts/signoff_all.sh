@@ -72,6 +72,8 @@ must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault SCAN_F
 must_fail scan-shift-gate-faults "scan shift FAIL" make scan-sim-fault SCAN_FAULT=gate_enable
 step reset-simulation make reset-sim
 step reset-simulation-faults make reset-sim-fault
+step freeze-proof make freeze-proof
+must_fail freeze-proof-fault "case slot_past_end failed as expected" make freeze-proof-fault
 step mutant-proofs make mutant-proof
 must_fail mutant-proof-faults "prove: [0-9]* of [0-9]* proved" python3 tests/mutants/prove.py cancel_pair_q \
     --work build/mutant_proof_case --patch cancel_pair_q=tests/cases/mutant_faults/cancel_pair_q.patch

@@ -344,3 +344,24 @@ freeze-proof:
 
 freeze-proof-fault:
 	python3 tests/freeze/prove_freeze.py --work build/freeze_case_$(FREEZE_CASE) --case $(FREEZE_CASE)
+
+# ------------------------------------------------------------
+# Flow against sign-off slack
+# ------------------------------------------------------------
+# Setup slack of every endpoint of the routed block in the flow's timer,
+# against sign-off's timing of the same block. SLACK_TABLE may name another
+# table of the flow, such as the damaged one under tests/cases, which the
+# comparison must refuse.
+SLACK_TABLE   ?= $(REPORTS)/endpoint_slacks.tsv
+SLACK_SIGNOFF ?= build/signoff/$(DESIGN)/timing
+
+$(REPORTS)/endpoint_slacks.tsv: $(RESULTS)/6_final.def flow/endpoint_slacks.tcl $(FLOW_MODES)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_stage,endpoint_slacks,SLACK_TABLE=$@ $(PNR) $(PNR_FLAGS) flow/endpoint_slacks.tcl)
+
+.PHONY: slack-compare
+slack-compare: $(SLACK_TABLE)
+	@margin=$$(printf 'source $(FLOW_SETTINGS)\nputs $$eco_setup_margin\n' | tclsh) || exit 1; \
+	python3 scripts/slack_compare.py $(SLACK_TABLE) $(SLACK_SIGNOFF) --margin $$margin \
+	    > $(REPORTS)/slack_compare.rpt 2>&1; \
+	    status=$$?; cat $(REPORTS)/slack_compare.rpt; exit $$status

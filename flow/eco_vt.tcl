@@ -51,10 +51,7 @@ proc scene_figures {} {
     return $figures
 }
 
-# The flow's timer reads some long paths up to 28 ps more optimistic than
-# sign-off does (the read data into u_regs.ack_rdata, after a first swap
-# down to the route margin alone), so the swap keeps 30 ps on top of it.
-set setup_margin [expr {$route_setup_margin + 30.0}]
+set setup_margin $eco_setup_margin
 
 # Limits of the ECO, scene by scene: setup stays above that margin, or
 # above the block's own slack where that was less, and hold is never worse

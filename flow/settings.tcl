@@ -229,6 +229,12 @@ set hold_buffer_percent 30
 # between the repair and sign-off in run 04.
 set bank_hold_uncertainty 18
 
+# The Vt ECO keeps this setup slack in the flow's timer. The flow's timer
+# read up to 25.1 ps above sign-off's over every endpoint of the routed
+# block, clock gate enables included (make slack-compare, run 08); the
+# rest covers the slews that the swaps change.
+set eco_setup_margin    30
+
 # Percent of each slew and capacitance limit kept in hand for extraction
 set slew_margin         10
 set cap_margin          10

@@ -83,6 +83,12 @@ must_fail mutant-proof-faults "prove: [0-9]* of [0-9]* proved" python3 tests/mut
 # ------------------------------------------------------------
 step signoff signoff run signoff/salema_pimc.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
 
+# The Vt ECO's setup margin rests on the flow's timer reading no more than
+# that margin above sign-off's near the limit.
+step slack-compare make slack-compare THREADS="$threads"
+must_fail slack-compare-faults "slack_compare: FAILED" make slack-compare \
+    SLACK_TABLE=tests/cases/slack_table_fault.tsv REPORTS=build/salema_pimc/reports/faults
+
 # ------------------------------------------------------------
 # Vt-recovery ECO and hand-off views
 # ------------------------------------------------------------

@@ -49,7 +49,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(wildcard design.json) $(SYNTH_SCRIPT) $
 # ------------------------------------------------------------
 floorplan: $(RESULTS)/2_3_pdn.odb
 
-$(RESULTS)/2_1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl flow/plan.tcl $(FLOW_SETTINGS)
+$(RESULTS)/2_1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl flow/plan.tcl $(FLOW_SETTINGS) flow/pins.tcl
 	$(call run_stage,2_1_floorplan,$(PNR) $(PNR_FLAGS) flow/floorplan.tcl)
 
 $(RESULTS)/2_2_scan_swap.odb: $(RESULTS)/2_1_floorplan.odb flow/scan_swap.tcl

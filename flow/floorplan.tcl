@@ -126,38 +126,11 @@ tapcell -distance $tap_distance \
 # ------------------------------------------------------------
 lassign [unit_regions $block $macro_halo] regions members
 
-# A pin span is the region's width, widened about its middle to at least
-# four vertical tracks a pin.
-proc span_of {regions group pins} {
-    lassign [dict get $regions $group] x1 y1 x2 y2
-    set least [expr {4 * 0.048 * [llength $pins]}]
-    if {$x2 - $x1 < $least} {
-        set middle [expr {($x1 + $x2) / 2}]
-        set x1 [expr {$middle - $least / 2}]
-        set x2 [expr {$middle + $least / 2}]
-    }
-    return "[format %.3f $x1]-[format %.3f $x2]"
-}
-
-set transmit [get_ports {tx_valid tx_i[*] tx_q[*]}]
-set receive  [get_ports {rx_in_valid rx_in_i[*] rx_in_q[*] rx_out_valid rx_out_i[*] rx_out_q[*]}]
-set west     [get_ports {clk rst_n pclk presetn paddr[*] psel penable pwrite pwdata[*]
-                         pstrb[*] pprot[*] prdata[*] pready pslverr irq scan_en}]
-
-set_io_pin_constraint -pin_names $transmit -region top:[span_of $regions transmit $transmit]
-set_io_pin_constraint -pin_names $receive  -region bottom:[span_of $regions middle $receive]
-set_io_pin_constraint -pin_names $west     -region left:*
-
-# Each chain's ports sit at the height of the band that its chain serves.
-set band_h [expr {$die_h / $scan_chain_count}]
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set y1 [expr {$die_h - ($chain + 1) * $band_h}]
-    set y2 [expr {$die_h - $chain * $band_h}]
-    set_io_pin_constraint -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]] \
-        -region left:[format %.3f $y1]-[format %.3f $y2]
-}
-
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
+# The pins stand where release 1.0 placed them (tx on the north edge over
+# the transmit units, rx on the south edge, the rest and each scan chain's
+# ports on the west edge at the height of its band), so that the block's
+# LEF is unchanged.
+source [file dirname [info script]]/pins.tcl
 
 # ------------------------------------------------------------
 # Results

@@ -172,3 +172,66 @@ The second set of cases and their outcome are listed below.
      - The core's read data register is not reset and changes only when a
        new request is accepted (specification, 9.3).
      - test=core_reset
+
+4 Findings for release 1.1
+==========================
+
+The power and area recovery after release 1.0 was checked against the
+same requirements before layout. The findings and the tests that cover
+them are listed below. Runs 07 and 08 are the run records of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The floorplan sized the die from each netlist's area at 52%, so a
+       smaller netlist moved the outline, the LEF and the pins, and the
+       die-area goal still passed.
+     - Serious
+     - Die and core are the fixed numbers of RTL freeze in the floorplan
+       settings. The floorplan check holds 52% against the area at
+       freeze, checks the outline itself and reports the netlist's own
+       utilization.
+     - check-floorplan on the 1.1 layout (51.3% for the netlist), and
+       tests/cases/outline_fault.tcl (a 372 x 94 um die), which fails it
+   * - DR-15
+     - Synthesized clock gates behind the RTL's gates, on port registers
+       or with a tree behind them upset skew, port timing and hold.
+     - Serious
+     - Port registers stay ungated, no gate lies behind an RTL gate, at
+       most 16 bits share a gate, the test enable is scan_en, and the tree
+       balances gated and ungated sinks.
+     - Sign-off skew and hold in both modes on the 1.1 layout, the clock
+       figures against 1.0 in run 08, scan-sim and its gate_enable fault
+   * - DR-16
+     - Keeping every register as written and in its polarity leaves every
+       enable a multiplexer and every QN inverter in place, while dropping
+       the settings wholesale merges registers that the checks pair.
+     - Serious
+     - Only the gating and polarity settings were relaxed, names and the
+       keep policy stay. Complemented storage was tried three ways and
+       did not pay, so the polarity rule stays as in 1.0.
+     - Equivalence proof and sign-off's equiv and rtl on the 1.1
+       netlists, and the register record's count of complemented
+       registers (0), run 08
+   * - DR-17
+     - Judged at placement, clock gating hides its tree, skew and hold
+       costs, and the cells that removed inverters would need.
+     - Moderate
+     - Each change was judged on the routed block, after clock tree
+       synthesis and hold repair, with sign-off's workload power against
+       1.0 at the same stage.
+     - Run 08, section 2
+   * - DR-18
+     - The Vt ECO's 35 ps margin came from one comparison of the two
+       timers on 1.0's database.
+     - Moderate
+     - The margin is set again from the flow's and sign-off's slack over
+       every endpoint of the 1.1 routed block, gating checks included.
+     - Run 08, section 5, and SIGNOFF PASS of the ECO'd 1.1 block

@@ -322,6 +322,14 @@ effect at the cluster's window read in that period. The capture-to-use delay
 is therefore seven periods. Each coefficient is updated once every N periods,
 with one update of delay for N = 4 and 5 and two for N = 3.
 
+The engine holds four windows, in slot T mod 4, from their source stream in
+T + 1 to the update in T + 5. Every slot register is two bits wide, so each
+write and read of the window storage names one of its rows from any state.
+In release 1.0 they were three bits wide; reset never took a slot past 3,
+but a start state with a slot at 4 to 7 wrote past the end of the storage,
+where readers of the RTL differ (run 07). Release 1.1 narrows them, and
+read_base to the seven bits that its largest value, 109, needs.
+
 The leading-one shifts bound the effective step between 2^-m / 2 and
 4 * 2^-m. The largest step that is stable for every gain floor is m = 4.
 m = 3 is stable only with DELTA of 4096 or more: with DELTA of 1 or 256 it
@@ -440,6 +448,14 @@ accumulators and the search delay pipeline) sit behind gates of their own,
 each open during reset and while scan_en is high, in place of load
 multiplexers.
 
+From release 1.1 on, synthesis also turns the enables that registers share
+into integrated clock gates (ICGx1), 8 to 16 register bits a gate, with the
+test enable on scan_en. The port registers (the APB slave, the transmit and
+receive sample registers) stay on the ungated tree, so that port timing
+and the mean arrival that the port budgets count from are as before, and
+no gate is put behind the RTL's own gates. The 1.1 netlist holds 404 such
+gates for 4,414 register bits (run 08).
+
 9.5 Modes
 ---------
 
@@ -475,14 +491,18 @@ Routing layers                   M1 to M7
 The first estimate of the block's size was about 50,000 placed cells. Trial
 synthesis with three clusters corrected it to about 100,000, and the
 ceiling on placed standard cells is twice that, 200,000. The estimate had
-left out two costs. Every one of the 17,157 registers is a scan flop with
-an inverter on its output, since the kit's scan flop has only an inverted
-output. Layout then adds about 13,000 repair, hold and clock tree cells.
-The die area is held at or below the outline below, 37,791.4 um2.
+left out two costs. Every register is a scan flop, and the kit's scan flop
+has only an inverted output, so about 9,200 of the 17,157 registers of
+release 1.0 drive an inverter (run 08). Layout then adds about 13,000
+repair, hold and clock tree cells. The die area is held at or below the
+outline above, 37,791.4 um2.
 
-The RTL is frozen at commit 1d4033a, and the outline above is the one that
-52% starting utilization gives at that commit. The first full sign-off run
-of the routed block called for no change of the RTL.
+The RTL was frozen at commit 1d4033a, and the outline above is the one that
+52% starting utilization gives at that commit. Its die and core are fixed
+numbers in the floorplan settings, so a later netlist keeps them: the
+floorplan check holds 52% against the area at freeze (18,828.4 um2) and
+reports the netlist's own utilization (51.3% for release 1.1). Release 1.1
+changed the RTL only in the widths of the NLMS slot registers (7.2).
 
 10.2 Placement of the units
 ---------------------------

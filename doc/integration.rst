@@ -130,8 +130,9 @@ The project's constraints count the port budgets from each clock's mean
 arrival at the registers through a helper of the sign-off installation.
 The hand-off SDC stands alone: it names instead the register clock pin
 that the routed database's own written constraints took as that
-reference (u_search.cfg_rdata[15] for clk and u_apb.prdata[26] for pclk
-in this layout), and it sets no port driver.
+reference (g_cluster[1].u_cluster.coef_shadow[7][10] for clk and
+u_apb.prdata[22] for pclk in the layout of release 1.1), and it sets no
+port driver.
 
 6.2 Check of the views
 ----------------------
@@ -158,27 +159,28 @@ model or record, an unread SDC command and an unread Liberty group), and
 passes only if each of them fails it.
 
 The figures below come from ``make views check-views`` on the database of
-the Vt-recovery ECO of run 06 (16,671 cells swapped from LVT to RVT). The
-abstract carries the 209 signal pins and the supply pins VDD and VSS, with all 281
-pin shapes equal to the DEF's, on an outline of 388.800 x 97.200 um. The
-models' slack agrees with the block's own within 0.8 ps at every port. The
-worst arcs of each interface and their margins against the budget are
-listed below, in ps. For inputs the arcs are setup and hold, for outputs
-the clock-to-output delay, late and early, with the cell derate.
+the Vt-recovery ECO of release 1.1 (run 08, 16,669 cells swapped from LVT
+to RVT). The abstract equals release 1.0's byte for byte: it carries the
+209 signal pins and the supply pins VDD and VSS, with all 281 pin shapes
+equal to the DEF's, on an outline of 388.800 x 97.200 um. The models'
+slack agrees with the block's own within 1.0 ps at every port. The worst
+arcs of each interface and their margins against the budget are listed
+below, in ps. For inputs the arcs are setup and hold, for outputs the
+clock-to-output delay, late and early, with the cell derate.
 
 ======  ===========  =====  =========  =========  =========  ======  ======
 Corner  Ports        Clock  Budget     Late arc   Early arc  Setup   Hold
 ======  ===========  =====  =========  =========  =========  ======  ======
-SS      tx inputs    clk    365 ps     -25.4      213.4      88.0    139.8
-SS      rx inputs    clk    325 ps     38.3       145.8      64.3    207.4
-SS      rx outputs   clk    325 ps     599.6      485.7      225.4   116.5
-SS      APB inputs   pclk   5 ns       66.5       380.2      4301.7  43.5
-SS      APB outputs  pclk   5 ns       760.4      553.4      4471.3  113.7
-FF      tx inputs    clk    365 ps     -56.5      155.1      260.6   56.5
-FF      rx inputs    clk    325 ps     -33.8      125.3      277.9   86.4
-FF      rx outputs   clk    325 ps     339.8      281.0      343.7   53.4
-FF      APB inputs   pclk   5 ns       23.8       202.8      4553.5  11.9
-FF      APB outputs  pclk   5 ns       372.5      279.6      4650.3  48.9
+SS      tx inputs    clk    365 ps     -120.7     259.6      211.3   65.6
+SS      rx inputs    clk    325 ps     -104.6     250.1      235.2   75.1
+SS      rx outputs   clk    325 ps     626.4      460.6      170.6   119.4
+SS      APB inputs   pclk   5 ns       81.0       350.2      4322.3  38.5
+SS      APB outputs  pclk   5 ns       681.5      521.1      4515.2  116.4
+FF      tx inputs    clk    365 ps     -93.7      175.1      316.5   17.9
+FF      rx inputs    clk    325 ps     -88.6      171.0      351.4   22.0
+FF      rx outputs   clk    325 ps     341.2      261.3      323.6   52.3
+FF      APB inputs   pclk   5 ns       34.0       185.7      4560.2  12.1
+FF      APB outputs  pclk   5 ns       341.6      265.5      4664.2  51.7
 ======  ===========  =====  =========  =========  =========  ======  ======
 
 The clock pins of the same models give the figures below, in ps at no
@@ -189,13 +191,20 @@ least period is the model's, which equals the block's own.
 ======  =====  ==========  =========  ======  =============
 Corner  Clock  Tree early  Tree late  Mean    Least period
 ======  =====  ==========  =========  ======  =============
-SS      clk    337.6       382.1      361.2   797.8
-SS      pclk   419.9       445.6      431.8   749.0
-FF      clk    202.1       233.6      219.7   459.0
-FF      pclk   217.3       231.1      222.7   466.9
+SS      clk    309.7       361.2      333.2   803.5
+SS      pclk   385.7       406.8      396.7   768.7
+FF      clk    185.7       214.6      201.0   446.3
+FF      pclk   200.8       211.9      205.8   475.6
 ======  =====  ==========  =========  ======  =============
 
-An FF model written with both corners loaded was also tried on the same
-block before the ECO. Its arcs equalled those of the FF model written
+The mean arrivals are earlier than those of release 1.0's models: at SS by
+28.0 ps for clk (361.2 ps in 1.0) and 35.1 ps for pclk (431.8 ps), at FF
+by 18.7 ps (219.7 ps) and 16.9 ps (222.7 ps). Release 1.1 adds clock gates
+of synthesis and places its cells anew, so its trees differ. A chip that
+balanced its tree against 1.0's mean arrivals must move the block's clock
+pins by these amounts, or lose them from the port budgets.
+
+An FF model written with both corners loaded was also tried on release
+1.0's block before its ECO. Its arcs equalled those of the FF model written
 alone, but its least period of clk was the SS figure (798.0 ps against
 441.6 ps), and the check fails it.

@@ -287,7 +287,8 @@ the Vt mix, so the project checks these with its own scripts. Each was seen
 to fail on a damaged input, and ``make signoff`` runs each on its good and
 damaged inputs. A damaged input counts as caught only where the check
 fails with its own failure message. The results below are on the routed
-block of run 05 and, where marked, on the ECO'd block of run 06.
+block of release 1.1 and, where marked, on its ECO'd block, from ``make
+signoff`` on a clean checkout (run 08).
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +301,9 @@ block of run 05 and, where marked, on the ECO'd block of run 06.
      - Traces every chain of the final netlist against the stitch report,
        then flushes 0011 and random bits through all eight with pclk 300 ps
        ahead of clk and 300 ps behind it
-     - 8 chains of 2,144 to 2,145 flops, 16 of 16 chain checks pass, on
-       both blocks; seven kinds of damaged netlist fail
+     - 8 chains of 2,143 to 2,144 flops, 16 of 16 chain checks pass, on
+       both blocks; eight kinds of damaged netlist fail, among them one
+       with a synthesized clock gate's test enable tied low
    * - Bank enables in shift (make scan-sim)
      - ce_in and we_in at the pins of all eight fakeram_256x64 banks,
        through both flushes of the scan shift simulation
@@ -316,12 +318,22 @@ block of run 05 and, where marked, on the ECO'd block of run 06.
      - Placed standard cells against the ceiling of the specification's
        limits; share of SLVT and RVT over placed standard cells without
        fill, tap and decap; TT leakage of cells and banks
-     - 103,476 cells; SLVT 0%, RVT 64.1% (80.2% after the ECO); 1.079 mW
-       (1.064 mW after the ECO); the bad input fails all four
+     - 100,276 cells; SLVT 0%, RVT 62.7% (79.5% after the ECO); 1.079 mW
+       (1.065 mW after the ECO); the bad input fails all four
    * - Floorplan and scan (make check-floorplan)
-     - Utilization at the floorplan, outline, bank row, keep-outs, pin
-       sides, routing layers, chain count and balance
-     - 7 of 7 pass, on both blocks; the fault case passes none of the 7
+     - Utilization at RTL freeze, outline and its fixed size, bank row,
+       keep-outs, pin sides, routing layers, chain count and balance
+     - 8 of 8 pass, on both blocks; the fault case fails, and so does a
+       placed design on a 372 x 94 um die
+   * - NLMS unit against release 1.0 (make freeze-proof)
+     - From reset, no slot register of 1.0 leaves the four slots, and the
+       present unit's outputs equal 1.0's (run 07)
+     - 2 of 2 proved; the fault case slot_past_end fails
+   * - ECO margin (make slack-compare)
+     - The flow's setup slack against sign-off's at every endpoint of the
+       routed block; the ECO's margin must cover the most that the flow
+       reads above sign-off
+     - 24.2 ps, covered by 30 ps; an empty flow table fails
    * - Hand-off views (make check-views)
      - Abstract against the DEF, timing models against the port budgets
        and the block's own slack (doc/integration.rst, section 6.2)

@@ -11,18 +11,21 @@ in ps, overflow is global routing's over the real tracks, and DRC counts
 the router's and the deck's markers beyond those of stock blocks. Area is
 that of the placed standard cells in um2. A record of each run stands
 beside this table, and runs/signoff.csv holds the figures of the last
-recorded sign-off run of each configuration (salema_pimc from run 05,
-salema_pimc_vt from run 06).
+recorded sign-off run of each configuration (both from run 08).
 
-====  ==================  =======  ==============  =========  ========  ====  ========  ====  =================
-Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold  Overflow  DRC   Area (um2)
-====  ==================  =======  ==============  =========  ========  ====  ========  ====  =================
-01    01_first_synthesis  f36e0f1  synthesis, N=4  -240       -187,678  n/a   n/a       n/a   26,037 cells
-02    02_first_placement  1d4033a  detailed place  +16.1      0         n/a   n/a       n/a   15,193 cells,
-                                                                                              36,130 core
-03    03_first_signoff    2af1f46  sign-off, FAIL  +28.3      0         -209  0         0     15,707 cells
-04    04_signoff_pass     acf5ac4  sign-off, PASS  +24.3      0         +6.9  0         0     15,652 cells
-05    05_bank_checks      b31e799  sign-off, PASS  +22.0      0         +9.8  0         0     15,773 cells
-06    06_vt_eco           f9265cf  ECO sign-off,   +21.1      0         +9.8  0         0     15,773 cells
+====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================
+Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   Overflow  DRC   Area (um2)
+====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================
+01    01_first_synthesis  f36e0f1  synthesis, N=4  -240       -187,678  n/a    n/a       n/a   26,037 cells
+02    02_first_placement  1d4033a  detailed place  +16.1      0         n/a    n/a       n/a   15,193 cells,
+                                                                                               36,130 core
+03    03_first_signoff    2af1f46  sign-off, FAIL  +28.3      0         -209   0         0     15,707 cells
+04    04_signoff_pass     acf5ac4  sign-off, PASS  +24.3      0         +6.9   0         0     15,652 cells
+05    05_bank_checks      b31e799  sign-off, PASS  +22.0      0         +9.8   0         0     15,773 cells
+06    06_vt_eco           f9265cf  ECO sign-off,   +21.1      0         +9.8   0         0     15,773 cells
                                    PASS
-====  ==================  =======  ==============  =========  ========  ====  ========  ====  =================
+07    07_rtl_equality     6700667  rtl check,      n/a        n/a       n/a    n/a       n/a   n/a
+                                   PASS, 3 seeds
+08    08_power_recovery   83430da  ECO sign-off,   +16.0      0         +10.0  0         0     15,477 cells
+                                   PASS
+====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================

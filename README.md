@@ -10,9 +10,9 @@ receive stream. It is one flat ASAP7 block, `salema_pimc`, with eight
 
 ![Routed design, cells coloured by unit](doc/images/layout_units.png)
 
-The picture shows the hand-off database, the routed block after the
-Vt-recovery ECO of run 06 (commit f9265cf): the bank row at the north
-edge, clusters 0 and 1 (red, orange) in the west, NLMS (blue) and the loop
+The picture shows the hand-off database of release 1.1, the routed block
+after its Vt-recovery ECO (run 08): the bank row at the north edge,
+clusters 0 and 1 (red, orange) in the west, NLMS (blue) and the loop
 engine (purple) in the middle, cluster 2 (yellow) and the search
 correlator (magenta) in the east, basis and NCO (green) in the north-west.
 It is drawn from the final DEF by `scripts/layout_picture.py`
@@ -20,84 +20,93 @@ It is drawn from the final DEF by `scripts/layout_picture.py`
 
 ## Status
 
+**Release 1.1 is the commit that adds this README and the sign-off record
+of run 08**; its release run, `signoff run signoff/salema_pimc_vt.toml
+--release`, follows on that commit (run 08, section 7). `make signoff` on a
+clean checkout of commit 83430da rebuilt the block from synthesis to GDS,
+passed all 27 of its steps (the project's own checks and their fault cases,
+the freeze and mutant proofs, the ECO and the views) and gave SIGNOFF PASS
+for salema_pimc (28 checks) and salema_pimc_vt (30 checks), both with
+`--record`. Release 1.1 is a drop-in replacement for 1.0: the same outline,
+pins and port budgets, and a LEF equal to 1.0's byte for byte. The mean
+clock arrivals that the port budgets count from moved (doc/integration.rst,
+section 6.2).
+
+What changed against release 1.0, and what it gained:
+
+- The NLMS slot registers are two bits wide for the four slots, and
+  read_base seven bits, so the RTL has one meaning from any start state
+  (run 07). Release 1.0's RTL let a start state that reset cannot reach
+  write past the end of the window storage, which synthesis drops and
+  Yosys, in a small test, wraps onto a live row. The new unit is proved equal to 1.0's from reset
+  (`make freeze-proof`), and sign-off's rtl check passes on the 1.1 block
+  at the default seed and at seeds 2 and 3.
+- Synthesis turns shared register enables into 404 clock gates (8 to 16
+  bits each, test enable on scan_en, none on port registers or behind the
+  RTL's gates). This took workload power at TT from 93.2 to 87.0 mW
+  on the routed block, and placed cells from 103,476 to 100,276.
+- The outline and the pins are those of release 1.0, fixed in the
+  floorplan settings and in flow/pins.tcl, and the floorplan check holds
+  52% against the area at RTL freeze (DR-14).
+- The Vt ECO's margin is 30 ps, set from the flow's and sign-off's setup
+  slack at all 35,141 endpoints of the 1.1 block (`make slack-compare`).
+
+The aims of the recovery, at most 83.5 mW and 91,000 placed cells, are not
+met (run 08, section 6). The banks draw 26.6 mW that no change of the logic
+touches, and only 4,414 of 17,148 register bits have an enable to gate.
+Of three tries at letting registers store their complement, only the one
+that also let synthesis merge registers stored any, and it removed no
+inverter, so the inverters on register outputs stay (7,762, against 9,190
+in 1.0).
+
 **Release 1.0 does not pass sign-off from a clean checkout.** `make
-signoff` on a clean checkout of commit f15201d, with an empty build folder,
-ended in SIGNOFF FAIL for both salema_pimc and salema_pimc_vt on the rtl
-check alone: 15 differences from the RTL in 64 random runs of 20,000 cycles,
-all in u_nlms.fetch_x_imag from cycle 336 of one run. Every other check,
-and the other 19 steps of `make signoff`, passed. The rtl check compares the
-final netlist with the RTL from matching random start states, not from
-reset. In the RTL of release 1.0 the NLMS slot registers are three bits wide
-for four slots, so a start with a slot at 4 to 7 writes past the end of the
-window storage; synthesis drops such a write (its warning SV-254), where
-other readers of the RTL wrap it onto a live row. Runs 05 and 06 and the
-release run passed the same check on the same layout, so release 1.0's pass
-rested on the random draw. The fix, the proof that reset never brings a
-slot past 3, and the rerun of the check at three seeds are the first part
-of release 1.1 (run 07). Release 1.0 stays buildable: `git checkout b9c2978`
-(tag release-1.0) and `make signoff` rebuild it.
+signoff` on a clean checkout of commit f15201d ended in SIGNOFF FAIL for
+both configurations on the rtl check alone: 15 differences from the RTL in
+u_nlms.fetch_x_imag from cycle 336 of one random run. The rtl check
+compares the final netlist with the RTL from matching random start states,
+not from reset, and release 1.0's three-bit NLMS slot registers let such a
+start write past the end of the window storage, where readers of the RTL
+differ (run 07). Reset never takes a slot
+past 3 (proved), so this is no functional defect of 1.0, but release 1.0's
+pass in runs 05, 06 and its release run rested on the random draw. On this
+machine the same check passes on 1.0's netlist at every seed tried, so the
+difference was not reproduced here. Release 1.0 stays buildable: `git
+checkout b9c2978` (tag release-1.0) and `make gds eco views` rebuild its
+layout, ECO and views, and `make signoff` there runs its sign-off, whose
+rtl check may fail as above.
 
-**Release 1.0 is commit b9c2978.** The release run of the ECO'd block,
-`signoff run signoff/salema_pimc_vt.toml --release`, gave **SIGNOFF PASS**
-with 31 checks passed, the record check among them, and nothing open
-(run 06). The commits after b9c2978 change no RTL, constraint, layout
-script, sign-off configuration or view; they add the mutant proofs to
-`make signoff`, and the documents. The hand-off database is the block after the Vt-recovery
-ECO, and the views below are built from it.
+The targets of the specification are listed below against release 1.1,
+the block after its ECO, with the run of each figure. Run 08 is the
+clean-checkout `make signoff` of commit 83430da and its release run.
 
-The block `salema_pimc` was signed off first. `make signoff` on a clean
-checkout of commit b31e799 rebuilt it from synthesis to GDS, passed every
-one of the project's own checks and their fault cases, and the sign-off
-command gave **SIGNOFF PASS** (run 05, 28 checks). The Vt-recovery ECO
-then moved 16,671 LVT cells to their RVT twins in place on that routed
-database. Its own configuration, `signoff/salema_pimc_vt.toml`, gave
-**SIGNOFF PASS** (run 06, 30 checks, with the frozen parts and the
-rebuilt views judged), and the own checks passed on the ECO'd database
-too. Both runs are recorded in runs/signoff.csv. Then `make signoff` on
-a clean checkout of commit aa56048 rebuilt the block and the ECO to GDS
-(identical DEFs), built and checked the views, passed all 21 of its steps
-(own checks, fault cases and mutant proofs included) and gave SIGNOFF PASS
-for both configurations, with the record check within bounds (29 and 31
-checks, 102 minutes; run 06, section 6).
-
-The RTL is frozen at commit 1d4033a. The outline that 52% starting
-utilization gives at that commit is 388.80 x 97.20 um (core 380.16 x
-95.04 um). The block is one flat level, so flat timing across a hierarchy
-does not arise, and sign-off's timing of the flat layout is the block's
-timing.
-
-The targets of the specification are listed below against the hand-off
-database, the block after the ECO.
-
-| Target (specification) | Limit | Measured after the ECO | Run |
+| Target (specification) | Limit | Release 1.1, after the ECO | Run |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS, 5% OCV | setup +21.1 ps, TNS 0 | signoff, run 06 |
-| APB clock | 10 ns | met | signoff, run 06 |
-| Hold, both modes | met at SS, TT and FF | +9.8 ps at FF | signoff, run 06 |
-| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 06 |
-| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 06 |
-| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 06 |
-| Placed cells | first estimate about 50,000; corrected plan about 100,000, at most 200,000 | 103,476 (synthesis 90,247) | check-targets, run 06 |
-| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 06 |
-| Starting utilization | 52% | 52.0%, die 388.80 x 97.20 um | check-floorplan, run 06 |
-| Outline | 4:1, long axis east-west | 4:1 | check-floorplan, run 06 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 80.2%, LVT 19.8% | check-targets, run 06 |
-| TT leakage | reported before and after the ECO | 1.079 mW before, 1.064 mW after (standard cells 47.9 to 32.9 uW, banks 1,031 uW) | check-targets, run 06 |
-| Scan chains | 8, within 10% | 8 of 2,144 to 2,145 flops, flushed in both clock orders, banks held off | scan-sim, run 06 |
-| Reset in four states | no control output unknown | none, with clusters and search disabled | reset-sim, run 05 |
-| Static IR drop | at most 3% a rail | 0.69% (4.8 mV) | signoff, run 06 |
-| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers (three window draws) | signoff, run 06 |
-| Power | reported | 92.8 mW at TT on the workload | signoff, run 06 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff, run 06 |
-| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors, each proved not to change the ports (`make mutant-proof`) | signoff, run 06 |
-| Equivalence | proved | final netlist = synthesis (sign-off), synthesis = RTL (equivalence proof, make equivalence) | signoff, run 06; CI |
+| Core clock | 813.8 ps at SS, 5% OCV | setup +16.0 ps, TNS 0 | signoff, run 08 |
+| APB clock | 10 ns | met | signoff, run 08 |
+| Hold, both modes | met at SS, TT and FF | +10.0 ps at FF | signoff, run 08 |
+| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 08 |
+| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 08 |
+| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 08 |
+| Placed cells | corrected plan about 100,000, at most 200,000 | 100,276 (synthesis 86,811) | check-targets, run 08 |
+| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 08 |
+| Starting utilization | 52% of the area at RTL freeze | 52.1% at freeze; 51.3% for the 1.1 netlist; die 388.80 x 97.20 um | check-floorplan, run 08 |
+| Outline | 4:1, long axis east-west, fixed at RTL freeze | 4:1, equal to 1.0's, pins and LEF too | check-floorplan, views, run 08 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 79.5%, LVT 20.5% | check-targets, run 08 |
+| TT leakage | reported before and after the ECO | 1.079 mW before, 1.065 mW after (standard cells 47.8 to 33.6 uW, banks 1,031 uW) | check-targets, run 08 |
+| Scan chains | 8, within 10% | 8 of 2,143 to 2,144 flops, flushed in both clock orders, banks held off, every clock gate open | scan-sim, run 08 |
+| Reset in four states | no control output unknown | none, with clusters and search disabled | reset-sim, run 08 |
+| Static IR drop | at most 3% a rail | 0.59% (4.2 mV) | signoff, run 08 |
+| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff, run 08 |
+| Power | reported | 86.6 mW at TT on the workload (1.0: 92.8 mW) | signoff, run 08 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff, run 08 |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors, each proved not to change the ports (`make mutant-proof`) | signoff, run 08 |
+| Equivalence | proved | final netlist = synthesis (sign-off equiv), RTL (sign-off rtl, 3 seeds), synthesis = RTL (make equivalence) | signoff, runs 07 and 08; CI |
 
-The placed-cell count is far above the first estimate of about 50,000.
-Every one of the 17,157 registers is a scan flop with an inverter on its
-output, because the kit's scan flop has only an inverted output, and
-layout adds about 13,000 repair, hold and clock tree cells. The
-specification's plan was corrected to about 100,000 at trial synthesis,
-with a ceiling of twice that.
+The placed-cell count is about twice the first estimate of 50,000. Every
+register is a scan flop with only an inverted output, and 7,762 of the
+17,148 registers drive an inverter; layout adds about 14,600 repair, hold
+and clock tree cells. The specification's plan was corrected to about
+100,000 at trial synthesis, with a ceiling of twice that.
 
 ## Hand-off views
 
@@ -113,6 +122,15 @@ describes them and how the chip uses them.
 
 ## Open items
 
+- The aims of release 1.1, at most 83.5 mW at TT on the workload and at
+  most 91,000 placed cells, are not met: 86.6 mW and 100,276 cells (run 08,
+  section 6).
+- Sign-off's rtl check did not reproduce release 1.0's failure on this
+  machine at any seed tried, so the requirement that the same runs find
+  the differences on 1.0's netlist is not met (run 07).
+- The flow's clock tree puts one buffer behind each of the 404 clock gates
+  of synthesis; building no tree behind them unbalanced the tree (345 ps
+  of skew), so the buffer stays (run 08, section 2).
 - Five mutants survive sign-off's draw, which still counts them. Each is
   proved not to change the block's ports (`make mutant-proof`,
   doc/verification.rst, section 3), from a start of zeros and with the
@@ -122,7 +140,8 @@ describes them and how the chip uses them.
   estimates.
 - The workload's NLMS diverges, in the model and the design alike, at 4 of
   48 seeds tried (doc/verification.rst); the bench runs seed 1.
-- The hold margin at FF is 9.8 ps, on a scan input.
+- The hold margin at FF is 10.0 ps; sign-off's DRC draws 78 of 390
+  windows a run.
 
 ## Layout of the repository
 
@@ -150,11 +169,14 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
     make cts route gds             # clock trees, routing, GDS
     make check-floorplan early     # floorplan and scan check, early sign-off
     make equivalence               # placed netlist against the RTL
+    make freeze-proof              # NLMS unit against release 1.0, from reset
+    make slack-compare             # flow against sign-off slack, for the ECO margin
     make eco                       # Vt-recovery ECO on the routed block
     make views check-views         # hand-off views and their check
     make signoff                   # every result from the sources, sign-off and the own checks
     bash .ci/run                   # what CI runs on every landing
 
-A full sign-off run takes about 45 minutes at six cores, and
-`make signoff` (block, ECO, views, both sign-offs) about two hours. Only
+A full sign-off run takes about 40 minutes at eight cores, and
+`make signoff` (block, ECO, views, both sign-offs) took 108 minutes at
+eight threads and eight cores. Only
 the `signoff` command's SIGNOFF PASS counts as signed off.

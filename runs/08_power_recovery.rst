@@ -261,7 +261,26 @@ against release 1.0. Hand-off views, their check and the rebuilt check
 passed, and the LEF equals 1.0's.
 
 
-6 Not met and not checked
+7 Release run
+=============
+
+Release 1.1 is commit 02ef3e1, which adds the sign-off record of this run
+to 83430da with documents only. On the build of the clean checkout, updated
+to 02ef3e1, ``signoff run signoff/salema_pimc_vt.toml --release -j 8``
+(without ``--record``, which a release run refuses) gave:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2343 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS salema_pimc_vt: 31 passed; not applicable: antenna, levels, faults
+
+Nothing was open, and the figures lay within the record's bounds. CI
+(.ci/run) passed on a fresh clone of 02ef3e1 with an empty HOME in 17.4
+minutes.
+
+8 Not met and not checked
 =========================
 
 The aims of the job were at most 83.5 mW at TT on the workload and at most

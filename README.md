@@ -20,9 +20,11 @@ It is drawn from the final DEF by `scripts/layout_picture.py`
 
 ## Status
 
-**Release 1.1 is the commit that adds this README and the sign-off record
-of run 08**; its release run, `signoff run signoff/salema_pimc_vt.toml
---release`, follows on that commit (run 08, section 7). `make signoff` on a
+**Release 1.1 is commit 02ef3e1** (tag release-1.1). The release run of
+the ECO'd block on that commit, `signoff run signoff/salema_pimc_vt.toml
+--release`, gave **SIGNOFF PASS** with 31 checks passed, the record check
+among them, and nothing open (run 08, section 7). The commits after 02ef3e1
+change only documents. Before it, `make signoff` on a
 clean checkout of commit 83430da rebuilt the block from synthesis to GDS,
 passed all 27 of its steps (the project's own checks and their fault cases,
 the freeze and mutant proofs, the ECO and the views) and gave SIGNOFF PASS
@@ -52,7 +54,7 @@ What changed against release 1.0, and what it gained:
   slack at all 35,141 endpoints of the 1.1 block (`make slack-compare`).
 
 The aims of the recovery, at most 83.5 mW and 91,000 placed cells, are not
-met (run 08, section 6). The banks draw 26.6 mW that no change of the logic
+met (run 08, section 8). The banks draw 26.6 mW that no change of the logic
 touches, and only 4,414 of 17,148 register bits have an enable to gate.
 Of three tries at letting registers store their complement, only the one
 that also let synthesis merge registers stored any, and it removed no
@@ -77,7 +79,8 @@ rtl check may fail as above.
 
 The targets of the specification are listed below against release 1.1,
 the block after its ECO, with the run of each figure. Run 08 is the
-clean-checkout `make signoff` of commit 83430da and its release run.
+clean-checkout `make signoff` of commit 83430da and the release run on
+02ef3e1, which gave the same figures.
 
 | Target (specification) | Limit | Release 1.1, after the ECO | Run |
 |---|---|---|---|
@@ -124,7 +127,7 @@ describes them and how the chip uses them.
 
 - The aims of release 1.1, at most 83.5 mW at TT on the workload and at
   most 91,000 placed cells, are not met: 86.6 mW and 100,276 cells (run 08,
-  section 6).
+  section 8).
 - Sign-off's rtl check did not reproduce release 1.0's failure on this
   machine at any seed tried, so the requirement that the same runs find
   the differences on 1.0's netlist is not met (run 07).

@@ -124,7 +124,7 @@ CTRL                8         SEARCH_EN
 CTRL                9         NLMS_EN
 CTRL                10        DLL_EN
 CTRL                13:12     SCALE, envelope scale s (0 to 3)
-NLMS_CFG            3:0       STEP, step shift m (4 to 15, or 3 with DELTA >= 4096)
+NLMS_CFG            3:0       STEP, step shift m, 4 to 15 (specification, section 7.2)
 NLMS_CFG            31:16     DELTA, proportionate gain floor, unsigned
 DLL_CFG             3:0       STEP, loop step in units of 1/1024 sample
 NCO_FCW             23:0      Frequency control word, 2^-24 turn a sample

@@ -331,10 +331,14 @@ where readers of the RTL differ (run 07). Release 1.1 narrows them, and
 read_base to the seven bits that its largest value, 109, needs.
 
 The leading-one shifts bound the effective step between 2^-m / 2 and
-4 * 2^-m. The largest step that is stable for every gain floor is m = 4.
-m = 3 is stable only with DELTA of 4096 or more: with DELTA of 1 or 256 it
-diverged in the model and in the RTL alike (bench run workload, which runs
-m = 3 with DELTA = 4096). m below 3 is not supported.
+4 * 2^-m. The largest supported step is m = 4. In the workload scenario
+(verification, section 2.1) it converged at every seed from 1 to 48 with
+each gain floor tried, DELTA = 1, 256, 4096, 16384 and 65535. m = 3
+diverged at some seeds with every gain floor tried, so that the residual
+power over the measurement window exceeded the receive power. It did so at
+every seed with DELTA = 1 and 256, at seeds 34, 40, 44 and 47 with
+DELTA = 4096, at 3 seeds with 16384 and at 5 with 65535, in the model and
+in the RTL alike (run 09). m below 4 is not supported.
 
 7.3 Search correlator
 ---------------------

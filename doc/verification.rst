@@ -116,8 +116,11 @@ The bar of 6.0 dB lies 5.15 dB under the model's figure at seed 1, and
 below the model's figure at every seed up to 48 that converges. It
 replaces a bar of 3 dB on the reduction of residual power. The model
 diverges at seeds 34, 40, 44 and 47, and the design follows it bit for bit,
-so the workload fails at those seeds. This is a weakness of the scenario's
-step size (m = 3 is the largest step that converges at seed 1), and is
+so the workload fails at those seeds. The scenario's step m = 3 lies
+outside the supported range (specification, section 7.2). The same
+scenario at m = 4 with DELTA = 1, 256 and 4096 converged at every seed
+from 1 to 48, at 10.68 to 19.16 dB, in the model and the design alike
+(run 09). The failure at m = 3 is
 listed in section 5. The third-order term at 600.75 samples has no cluster
 when three clusters are built, and it limits the figure. Without that term
 the model reaches 22.0 dB at seed 1. The bar was seen to fail with NLMS

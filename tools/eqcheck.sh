@@ -59,8 +59,21 @@ def without_lockups(text):
             sys.exit(f"lockup latch {name} drives more than scan inputs: {sorted(set(uses))}")
     return lockup.sub(lambda m: f"assign {m.group(2)} = 1'b0;", text)
 
+# Spare flops have no partner in the synthesized netlist. One that drives
+# only the scan chain is tied off like a lockup latch.
+spare = re.compile(r"\bSDFHx\d_ASAP7_75t_\w+\s+(spare_\S+_flop\d+)\s*\((.*?)\)\s*;", re.S)
+
+def without_spare_flops(text):
+    def tie(match):
+        qn = re.search(r"\.QN\(\s*([^)]*?)\s*\)", match.group(2)).group(1)
+        uses = re.findall(r"\.(\w+)\(\s*" + re.escape(qn) + r"\s*\)", text)
+        if not set(uses) <= {"QN", "SI", "A"}:
+            sys.exit(f"spare flop {match.group(1)} drives more than scan inputs: {sorted(set(uses))}")
+        return f"assign {qn} = 1'b0;"
+    return spare.sub(tie, text)
+
 open(sys.argv[2], "w").write(without_scan_outputs(open(sys.argv[1]).read()))
-open(sys.argv[4], "w").write(without_lockups(without_scan_outputs(open(sys.argv[3]).read())))
+open(sys.argv[4], "w").write(without_spare_flops(without_lockups(without_scan_outputs(open(sys.argv[3]).read()))))
 PYTHON
 
 # Where the RTL leaves a value open (an x, an undriven net, a full or

@@ -31,7 +31,7 @@ define run_stage
 	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -n 40 $(LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-targets scan-sim scan-sim-fault reset-sim reset-sim-fault signoff early equivalence clean
+.PHONY: synth floorplan place cts route gds check-floorplan spare-reach spare-reach-fault check-targets scan-sim scan-sim-fault reset-sim reset-sim-fault signoff early equivalence clean
 
 # ------------------------------------------------------------
 # Synthesis
@@ -66,7 +66,10 @@ place: $(RESULTS)/3_3_place.def $(REPORTS)/check_placed.rpt
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/reports.tcl $(FLOW_SDC)
 	$(call run_stage,3_1_global_place,$(PNR) $(PNR_FLAGS) flow/global_place.tcl)
 
-$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl
+$(RESULTS)/3_2_spares.odb: $(RESULTS)/3_1_global_place.odb flow/spares.tcl flow/plan.tcl $(FLOW_SETTINGS)
+	$(call run_stage,3_2_spares,$(PNR) $(PNR_FLAGS) flow/spares.tcl)
+
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_2_spares.odb flow/scan_stitch.tcl
 	$(call run_stage,3_2_scan_stitch,$(PNR) $(PNR_FLAGS) flow/scan_stitch.tcl)
 
 $(RESULTS)/3_3_place.def: $(RESULTS)/3_2_scan_stitch.odb flow/place.tcl flow/reports.tcl $(FLOW_SDC)
@@ -117,6 +120,21 @@ check-floorplan: $(RESULTS)/3_3_place.def
 	@echo "== check_floorplan"
 	@CHECK_CASE=$(CHECK_CASE) CHECK_DB=$(CHECK_DB) $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; cat $(REPORTS)/check_floorplan.rpt 2>/dev/null || tail -n 20 $(LOGS)/check_floorplan.log; exit $$status
+
+# Reach of the spare cells: the largest distance from a standard cell to
+# the nearest spare module. The fault cases damage copies of the DEF, and
+# each must fail the check.
+SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_ARGS = $(SPARE_DEF) --lef $(KIT_LEFS) --settings $(FLOW_SETTINGS)
+
+spare-reach: $(SPARE_DEF)
+	@mkdir -p $(REPORTS)
+	@echo "== spare_reach"
+	@python3 scripts/spare_reach.py $(SPARE_ARGS) > $(REPORTS)/spare_reach.rpt; \
+	    status=$$?; cat $(REPORTS)/spare_reach.rpt; exit $$status
+
+spare-reach-fault: $(SPARE_DEF)
+	python3 tests/cases/spare_faults.py $(BUILD)/spare_faults $(SPARE_ARGS)
 
 # Vt mix and TT leakage, which sign-off does not measure
 TARGETS_DEF ?= $(RESULTS)/6_final.def

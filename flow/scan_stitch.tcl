@@ -15,7 +15,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [corner_libs SS] {
     read_liberty $lib
 }
-read_db $results/3_1_global_place.odb
+read_db $results/3_2_spares.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

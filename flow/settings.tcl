@@ -195,6 +195,38 @@ set scan_out_buffer   BUFx2_ASAP7_75t_R
 set scan_sync_pattern {*_sync.stage1* *_reset.stage1*}
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# Spare modules stand at the centres of a grid over the core, and every
+# standard cell must lie within spare_reach_um of a module's centre. A
+# pitch of 30 um gives a 13 x 4 grid, whose half diagonal of 18.8 um
+# leaves room for the modules' offsets, and about 1% of the placed cells.
+set spare_prefix      spare
+set spare_pitch       30.0
+set spare_reach_um    25.0
+set spare_module_rows 2
+set spare_clock       clk
+set spare_tie_low     TIELOx1_ASAP7_75t_R
+set spare_tie_high    TIEHIx1_ASAP7_75t_R
+
+# Type, master, count in a module, and the tie on its inputs. The kit has
+# no two-input multiplexer, so AO22 stands in for one, with its select
+# and the select's complement on the two AND pairs. The flop is the scan
+# flop of the design's registers.
+set spare_mix {
+    inv   INVx2_ASAP7_75t_R    2  low
+    buf   BUFx2_ASAP7_75t_R    2  low
+    nand  NAND2x1_ASAP7_75t_R  3  high
+    nor   NOR2x1_ASAP7_75t_R   3  low
+    aoi   AOI21x1_ASAP7_75t_R  2  low
+    oai   OAI21x1_ASAP7_75t_R  2  high
+    xor   XOR2x1_ASAP7_75t_R   1  low
+    xnor  XNOR2x1_ASAP7_75t_R  1  low
+    mux   AO22x1_ASAP7_75t_R   2  low
+    flop  SDFHx1_ASAP7_75t_R   2  low
+}
+
+# ------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------
 set place_density     0.62

@@ -340,6 +340,37 @@ every seed with DELTA = 1 and 256, at seeds 34, 40, 44 and 47 with
 DELTA = 4096, at 3 seeds with 16384 and at 5 with 65535, in the model and
 in the RTL alike (run 09). m below 4 is not supported.
 
+Release 1.2 adds the sticky flag STATUS.NLMS_SAT (bit 3). A committed
+update that clipped sets it. The update of window T clipped when the sum
+c_j(T + 6) + d_j lies outside [-2^17, 2^17 - 1] for some j in either part,
+where d_j = sat19(rnd(p_j, R_j)) is the step as the engine sends it to the
+cluster. The narrowing to 19 bits leaves every c_j' unchanged, and it hides
+one clip only: with a part of c_j at -2^17, a step of 2^18 or more gives
+2^17 - 1 and is not counted. An update that an apply discards (section 8)
+sets nothing, whether or not it clipped.
+
+Each cluster registers the clip of every step that it takes, the end of
+its update in flight (the commit or an apply) and a taken commit, one cycle
+late, because the clip settles at the end of the cycle. From these it holds
+a pending bit, which a clipped step sets and the end of the update clears,
+and a commit with the bit set sets NLMS_SAT at edge E0 + 10(T + 7) + 3. The
+bit reads 1 from phase 2 of period T + 7, two edges after an apply at the
+same period start sets STATUS.APPLIED. The steps of window T reach cluster k
+from phase 7 of period T + 5 to phase 4 of T + 6, and the next steps for
+cluster k come no earlier than period T + N + 5, so every step is counted
+before its commit. A write of one clears NLMS_SAT, and a set in the same
+cycle wins. IRQ_ENABLE bit 3 puts it onto irq.
+
+NLMS_SAT also sets while a converging NLMS settles. In the workload at
+m = 3 and DELTA = 4096, 16 of the 44 converging seeds from 1 to 48 set it,
+seed 1 among them, the last in period 2,299, and the four diverging seeds
+(34, 40, 44 and 47) go on clipping to the end of the run (run 09). A clip
+alone therefore does not mark divergence. The criterion that separated
+every seed is a clip after the coefficients have settled: firmware clears
+NLMS_SAT once the update has run 3,000 periods and reads it 1,000 periods
+later. The bench run nlms_divergence does so, and the flag is then set at
+every diverging seed and at no converging one.
+
 7.3 Search correlator
 ---------------------
 

@@ -184,7 +184,7 @@ clean:
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
-.PHONY: ci-function ci-flow picture
+.PHONY: ci-function ci-flow ci-eco-function picture
 
 # Sign-off's function checks need only the sources.
 ci-function:
@@ -193,6 +193,11 @@ ci-function:
 
 ci-flow:
 	bash .ci/flow.sh
+
+# The patched copy of the metal-only ECO: its lock, design and bench
+ci-eco-function: eco-sources
+	signoff run signoff/$(DESIGN)_meco.toml --only lock,design,bench \
+	    -j 6 --out build/signoff/ci_eco_function
 
 # The picture shows the database that is handed off, after the ECO.
 PICTURE_DEF ?= build/$(DESIGN)_vt/results/6_final.def
@@ -207,6 +212,7 @@ picture: $(PICTURE_DEF)
 # layout of the block starts the ECO again.
 VT_BUILD   := build/$(DESIGN)_vt
 VT_RESULTS := $(VT_BUILD)/results
+TRIAL_BUILD := build/$(DESIGN)_trial
 VT_REPORTS := $(VT_BUILD)/reports
 VT_LOGS    := $(VT_BUILD)/logs
 VT_THREADS := 4
@@ -222,10 +228,13 @@ endef
 eco: $(VT_RESULTS)/6_final.gds $(VT_REPORTS)/before/check_targets.rpt $(VT_REPORTS)/after/check_targets.rpt
 	@cat $(VT_REPORTS)/eco_vt.rpt $(VT_REPORTS)/before/check_targets.rpt $(VT_REPORTS)/after/check_targets.rpt
 
+# The cells behind the nets that the metal-only patch taps on its trial
+# stay as they are, so that the patch keeps the slack it needs.
 $(VT_RESULTS)/6_final.def: $(RESULTS)/5_2_route.odb $(RESULTS)/6_final.spef flow/eco_vt.tcl \
-        flow/reports.tcl flow/plan.tcl $(FLOW_SETTINGS) $(FLOW_MODES)
+        flow/reports.tcl flow/plan.tcl $(FLOW_SETTINGS) $(FLOW_MODES) $(TRIAL_BUILD)/patch/eco_taps.txt
 	$(call run_vt_stage,6_1_eco_vt,FLOW_ECO_SOURCE=$(RESULTS) FLOW_RESULTS=$(VT_RESULTS) \
-	    FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(VT_THREADS) $(PNR) $(PNR_FLAGS) flow/eco_vt.tcl)
+	    FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(VT_THREADS) FLOW_ECO_KEEP=$(TRIAL_BUILD)/patch/eco_taps.txt \
+	    $(PNR) $(PNR_FLAGS) flow/eco_vt.tcl)
 
 $(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/6_final.def scripts/def_to_gds.py
 	$(call run_vt_stage,6_2_gds,$(PYTHON_EXE) scripts/def_to_gds.py $(KIT)/KLayout/asap7.lyt \
@@ -241,6 +250,74 @@ $(VT_REPORTS)/after/check_targets.rpt: $(VT_RESULTS)/6_final.def flow/check_targ
 	@mkdir -p $(VT_REPORTS)/after
 	$(call run_vt_stage,6_4_targets_after,TARGETS_DEF=$(VT_RESULTS)/6_final.def \
 	    FLOW_REPORTS=$(VT_REPORTS)/after FLOW_THREADS=$(VT_THREADS) $(PNR) $(PNR_FLAGS) flow/check_targets.tcl)
+
+# ------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------
+include eco/eco.mk
+
+# The patched RTL (eco/) is matched against a routed database of the block
+# and built from its spare cells and wires alone. The trial runs on the
+# block before its Vt ECO, and its taps are kept by that ECO; the patch
+# proper runs on the block after it.
+MECO_BUILD    := build/$(DESIGN)_meco
+MECO_RESULTS  := $(MECO_BUILD)/results
+MECO_REPORTS  := $(MECO_BUILD)/reports
+MECO_THREADS  := 4
+SPARE_MIX     = $(shell printf 'source $(FLOW_SETTINGS)\nset mix {}\nforeach {type master count tie} $$spare_mix {lappend mix $$type=$$master}\nputs [join $$mix ,]\n' | tclsh)
+SPARE_PREFIX  = $(shell printf 'source $(FLOW_SETTINGS)\nputs $$spare_prefix\n' | tclsh)
+
+# $(1) build folder, $(2) database to patch, $(3) folder of its netlist,
+# DEF and SPEF
+define metal_eco_rules
+$(1)/patch/eco_match.json: $(3)/6_final.def $(ECO_SYNTH)/salema_pimc.v scripts/eco_match.py scripts/netlist_sim.py
+	@mkdir -p $(1)/patch $(1)/logs
+	@echo "== eco match $(1)"
+	@python3 scripts/eco_match.py $(3)/6_final.v $(ECO_SYNTH)/salema_pimc.v --out $(1)/patch \
+	    > $(1)/logs/eco_match.log 2>&1 || (tail -n 30 $(1)/logs/eco_match.log; exit 1)
+
+$(1)/patch/eco_slacks.tsv: $(1)/patch/eco_match.json flow/eco_slacks.tcl
+	@echo "== eco slacks $(1)"
+	@FLOW_THREADS=$(MECO_THREADS) FLOW_ECO_DB=$(2) FLOW_ECO_SPEF=$(3)/6_final.spef \
+	    FLOW_ECO_NETS=$(1)/patch/eco_candidates.txt FLOW_ECO_SLACKS=$(1)/patch/eco_slacks.tsv \
+	    $(PNR) $(PNR_FLAGS) flow/eco_slacks.tcl > $(1)/logs/eco_slacks.log 2>&1 \
+	    || (tail -n 30 $(1)/logs/eco_slacks.log; exit 1)
+
+$(1)/patch/eco_patch.tcl $(1)/patch/eco_taps.txt &: $(1)/patch/eco_slacks.tsv scripts/eco_spares.py
+	@echo "== eco spares $(1)"
+	@python3 scripts/eco_spares.py $(1)/patch --def $(3)/6_final.def --netlist $(3)/6_final.v \
+	    --slacks $(1)/patch/eco_slacks.tsv --mix $$(SPARE_MIX) --prefix $$(SPARE_PREFIX)_ --out $(1)/patch \
+	    > $(1)/logs/eco_spares.log 2>&1 || (tail -n 30 $(1)/logs/eco_spares.log; exit 1)
+
+$(1)/results/6_final.def: $(1)/patch/eco_patch.tcl flow/eco_metal.tcl $(FLOW_MODES)
+	@mkdir -p $(1)/results $(1)/reports
+	@echo "== eco metal $(1)"
+	@FLOW_THREADS=$(MECO_THREADS) FLOW_ECO_DB=$(2) FLOW_ECO_PATCH=$(1)/patch/eco_patch.tcl \
+	    FLOW_RESULTS=$(1)/results FLOW_REPORTS=$(1)/reports $(PNR) $(PNR_FLAGS) flow/eco_metal.tcl \
+	    > $(1)/logs/eco_metal.log 2>&1 || (tail -n 30 $(1)/logs/eco_metal.log; exit 1)
+endef
+
+$(eval $(call metal_eco_rules,$(TRIAL_BUILD),$(RESULTS)/5_2_route.odb,$(RESULTS)))
+$(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESULTS)))
+
+.PHONY: eco-trial meco
+
+eco-trial: $(TRIAL_BUILD)/results/6_final.def
+	@cat $(TRIAL_BUILD)/reports/eco_metal.rpt
+
+meco: $(MECO_RESULTS)/6_final.gds $(MECO_REPORTS)/wire_diff.rpt
+	@cat $(MECO_BUILD)/patch/eco_spares.rpt $(MECO_REPORTS)/eco_metal.rpt
+	@head -n 20 $(MECO_REPORTS)/wire_diff.rpt
+
+$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_final.def scripts/def_to_gds.py
+	@echo "== eco gds"
+	@$(PYTHON_EXE) scripts/def_to_gds.py $(KIT)/KLayout/asap7.lyt $(MECO_RESULTS)/6_final.def $@ \
+	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram_.*' > $(MECO_BUILD)/logs/gds.log 2>&1 \
+	    || (tail -n 30 $(MECO_BUILD)/logs/gds.log; exit 1)
+
+# Metal and via layers whose wires the patch changed, net by net
+$(MECO_REPORTS)/wire_diff.rpt: $(MECO_RESULTS)/6_final.def scripts/def_wire_diff.py
+	python3 scripts/def_wire_diff.py $(VT_RESULTS)/6_final.def $(MECO_RESULTS)/6_final.def --report $@
 
 # ------------------------------------------------------------
 # Hand-off views

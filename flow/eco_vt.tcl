@@ -149,8 +149,43 @@ foreach sdc $::env(FLOW_MODES) {
 }
 set_mode [file rootname [file tail [lindex $::env(FLOW_MODES) 0]]]
 
+# Cells behind the nets that the metal-only patch taps stay LVT, so that
+# the patch finds the slack that its trial on the block needed. FLOW_ECO_KEEP
+# names a file of those nets, one a line.
+set patch_cone {}
+if {[info exists ::env(FLOW_ECO_KEEP)] && $::env(FLOW_ECO_KEEP) ne ""} {
+    set stack {}
+    foreach name [split [string trim [read [open $::env(FLOW_ECO_KEEP)]]] "\n"] {
+        set net [$block findNet [string trim $name]]
+        if {$net eq "NULL"} {
+            error "patch tap [string trim $name] is no net of the block"
+        }
+        lappend stack $net
+    }
+    set seen {}
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $patch_cone $inst]} continue
+            dict set patch_cone $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend stack [$input getNet]
+                }
+            }
+        }
+    }
+    puts "[dict size $patch_cone] cells behind the patch's taps stay as they are"
+}
+
 set candidates {}
-set excluded {clock 0 dont_touch 0 no_twin 0}
+set excluded {clock 0 dont_touch 0 no_twin 0 patch_cone 0}
 set pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -161,6 +196,8 @@ foreach inst [$block getInsts] {
         dict incr excluded dont_touch
     } elseif {[dict exists $clock_pins $inst]} {
         dict incr excluded clock
+    } elseif {[dict exists $patch_cone $inst]} {
+        dict incr excluded patch_cone
     } else {
         lappend candidates $inst
         set signal_pins {}
@@ -386,6 +423,7 @@ puts $out ""
 puts $out [format "%-32s %10d" "LVT cells" [dict get $vt_before LVT]]
 puts $out [format "%-32s %10d" "  clock cells, kept" [dict get $excluded clock]]
 puts $out [format "%-32s %10d" "  dont_touch, kept" [dict get $excluded dont_touch]]
+puts $out [format "%-32s %10d" "  behind the patch's taps, kept" [dict get $excluded patch_cone]]
 puts $out [format "%-32s %10d" "  without a like twin, kept" [dict get $excluded no_twin]]
 puts $out [format "%-32s %10d" "  candidates" [llength $candidates]]
 puts $out [format "%-32s %10d" "    swapped to RVT" [llength $swapped]]

@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+# ============================================================
+# eco_match.py  Functional patch of a netlist against a resynthesis
+# ============================================================
+"""Compares the registers of a base netlist with those of the resynthesized
+patched RTL, and cuts the cone of every new or changed register where its
+nets already exist in the base. The part left over is the patch's logic,
+which is written as a small Verilog module over base nets."""
+
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_sim  # noqa: E402
+
+
+def liberty_paths(lib_dir, corner="SS"):
+    import glob
+    paths = []
+    for vt in ("RVT", "LVT"):
+        for group in ("INVBUF", "SIMPLE", "AO", "OA"):
+            paths += sorted(glob.glob(os.path.join(
+                lib_dir, "asap7sc7p5t_%s_%s_%s_nldm_2[12]*.lib.gz" % (group, vt, corner))))
+        paths.append(os.path.join(lib_dir, "asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (vt, corner)))
+    missing = [p for p in paths if not os.path.exists(p)]
+    if missing or not paths:
+        raise SystemExit("eco_match: FAIL missing Liberty: %s" % missing)
+    return paths
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def verilog_expression(function, pins):
+    python = netlist_sim.compile_function(function)
+    for pin, net in sorted(pins.items(), key=lambda item: -len(item[0])):
+        python = python.replace("v[%r]" % pin, net)
+    return python.replace("-1", "1'b1")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base", help="netlist of the database to patch")
+    parser.add_argument("patched", help="netlist synthesized from the patched RTL")
+    parser.add_argument("--out", required=True, help="folder for the patch")
+    parser.add_argument("--lib-dir", default=os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--width", type=int, default=32768)
+    parser.add_argument("--ignore-prefix", default="spare_",
+                        help="base instances that the comparison leaves out")
+    parser.add_argument("--balance", type=int, default=64,
+                        help="least ones or zeros that a net's signature needs to be a cut point")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    library = netlist_sim.read_liberty(liberty_paths(args.lib_dir))
+    held = {"scan_en": 0}
+    base = netlist_sim.Simulation(netlist_sim.Netlist(args.base), library, args.width, held=held)
+    patched = netlist_sim.Simulation(netlist_sim.Netlist(args.patched), library, args.width, held=held)
+    mask = base.mask
+
+    # Registers
+    base_registers = {n for n in base.registers if not n.startswith(args.ignore_prefix)}
+    patched_registers = set(patched.registers)
+    removed = sorted(base_registers - patched_registers)
+    added = sorted(patched_registers - base_registers)
+    changed = []
+    enable_changed = []
+    for name in sorted(base_registers & patched_registers):
+        if base.next_state(name) != patched.next_state(name):
+            changed.append(name)
+            base_pins = base.netlist.instances[name][1]
+            patched_pins = patched.netlist.instances[name][1]
+            if base.clock_enable(base_pins["CLK"]) != patched.clock_enable(patched_pins["CLK"]):
+                enable_changed.append(name)
+    failures = []
+    if removed:
+        failures.append("registers of the base missing from the patched netlist: %s" % removed[:10])
+    if enable_changed:
+        failures.append("registers whose clock enable changed: %s" % enable_changed)
+    for name in added:
+        pins = patched.netlist.instances[name][1]
+        if patched.clock_enable(pins["CLK"]) != mask:
+            failures.append("new register %s is behind a clock gate" % name)
+
+    # Base nets by signature
+    index = {}
+    for net, value in base.values.items():
+        if net.startswith("1'b") or value in (0, mask):
+            continue
+        driver = base.driver.get(net)
+        if driver is None and net not in base.netlist.inputs:
+            continue
+        if driver is not None and driver[0].startswith(args.ignore_prefix):
+            continue
+        index.setdefault(value, []).append(net)
+    register_output = {}
+    for name in base.registers:
+        for pin in ("QN", "Q"):
+            if pin in base.netlist.instances[name][1]:
+                register_output[name] = (base.netlist.instances[name][1][pin], pin)
+
+    def base_match(value):
+        for polarity, key in ((1, value), (0, ~value & mask)):
+            nets = index.get(key)
+            if nets:
+                # register outputs and ports first, then the shortest name
+                nets = sorted(nets, key=lambda n: (base.driver.get(n, ("", ""))[1] not in ("QN", "Q"),
+                                                   len(n), n))
+                return polarity, nets
+        return None
+
+    # A register is first written as a few taps combined by AND and OR (a
+    # changed one with its old data net among them, which keeps its old
+    # logic in place). The taps may only read
+    # sources that the register reads, and the result must hold on a second
+    # set of states as well.
+    source_index = {}
+    base_support = base.supports(source_index)
+    patched_support = patched.supports(source_index)
+    for name in added:
+        base_support["new:" + name] = 1 << source_index.setdefault(name, len(source_index))
+    candidates = [(net, value) for value, nets in index.items() for net in nets]
+    candidates += [("new:" + name, patched.registers[name]) for name in added]
+
+    def find_leaf(on, care, scope):
+        for net, value in scope:
+            if (value ^ on) & care == 0:
+                return ("leaf", net, 1)
+            if (~value ^ on) & care & mask == 0:
+                return ("leaf", net, 0)
+        return None
+
+    def cover(on, care, kind, scope, picks=3):
+        off = ~on & care & mask if kind == "and" else on & care
+        chosen, combined = [], mask if kind == "and" else 0
+        while off and len(chosen) < picks:
+            best, best_gain = None, 0
+            for net, value in scope:
+                for polarity, signal in ((1, value), (0, ~value & mask)):
+                    if kind == "and":
+                        if on & ~signal & care:
+                            continue
+                        gain = (off & ~signal).bit_count()
+                    else:
+                        if signal & ~on & care:
+                            continue
+                        gain = (off & signal).bit_count()
+                    if gain > best_gain:
+                        best, best_gain = (net, polarity, signal), gain
+            if best is None:
+                break
+            net, polarity, signal = best
+            chosen.append(("leaf", net, polarity))
+            if kind == "and":
+                off &= signal
+                combined &= signal
+            else:
+                off &= ~signal
+                combined |= signal
+        return chosen, combined, off
+
+    def size(expression):
+        if expression[0] in ("leaf", "const"):
+            return 0
+        return len(expression[1]) - 1 + sum(size(e) for e in expression[1])
+
+    def decompose(on, care, depth, scope):
+        on &= care
+        if on == 0:
+            return ("const", 0)
+        if on == care:
+            return ("const", 1)
+        leaf = find_leaf(on, care, scope)
+        if leaf or depth == 0:
+            return leaf
+        best = None
+        for kind in ("and", "or"):
+            chosen, combined, left = cover(on, care, kind, scope)
+            if not chosen:
+                continue
+            if left:
+                rest_care = care & combined if kind == "and" else care & ~combined & mask
+                rest = decompose(on, rest_care, depth - 1, scope)
+                if rest is None:
+                    continue
+                chosen = chosen + [rest]
+            expression = (kind, chosen)
+            if best is None or size(expression) < size(best):
+                best = expression
+        return best
+
+    def evaluate(expression, lookup, full):
+        if expression[0] == "const":
+            return full if expression[1] else 0
+        if expression[0] == "leaf":
+            value = lookup(expression[1])
+            return value if expression[2] else ~value & full
+        result = full if expression[0] == "and" else 0
+        for part in expression[1]:
+            value = evaluate(part, lookup, full)
+            result = result & value if expression[0] == "and" else result | value
+        return result
+
+    check_base = check_patched = None
+    decomposed = {}
+    for name in changed + added:
+        pins = patched.netlist.instances[name][1]
+        allowed = patched_support.get(pins["D"], 0)
+        if name in changed:
+            allowed |= base_support.get(base.netlist.instances[name][1]["D"], 0)
+        for added_name in added:
+            allowed |= 1 << source_index[added_name]
+        scope = [(net, value) for net, value in candidates if base_support.get(net, -1) & ~allowed == 0]
+        scope.sort(key=lambda item: (base_support[item[0]].bit_count(), len(item[0])))
+        on, care = patched.values.get(pins["D"], 0), patched.clock_enable(pins["CLK"])
+        expression = decompose(on, care, 3, scope)
+        if expression is None or size(expression) > 6:
+            continue
+        if check_base is None:
+            check_base = netlist_sim.Simulation(base.netlist, library, 8192, seed=2, held=held)
+            check_patched = netlist_sim.Simulation(patched.netlist, library, 8192, seed=2, held=held)
+        full = (1 << 8192) - 1
+
+        def lookup(net):
+            if net.startswith("new:"):
+                return check_patched.registers[net[4:]]
+            return check_base.values[net]
+        check_pins = check_patched.netlist.instances[name][1]
+        check_on = check_patched.values.get(check_pins["D"], 0)
+        check_care = check_patched.clock_enable(check_pins["CLK"])
+        if evaluate(expression, lookup, full) & check_care == check_on & check_care:
+            decomposed[name] = expression
+
+    # Cones of the new and changed registers, cut where a net of the base
+    # has the same function
+    leaves = {}
+    gates = {}
+    targets = []
+    for name in added + changed:
+        cell, pins = patched.netlist.instances[name]
+        targets.append({"register": name, "kind": "new" if name in added else "changed",
+                        "data": pins["D"]})
+        if name in decomposed:
+            targets[-1]["expression"] = decomposed[name]
+            continue
+        stack = [pins["D"]]
+        while stack:
+            net = stack.pop()
+            if net in leaves or net in gates:
+                continue
+            if net in ("1'b0", "1'b1"):
+                leaves[net] = {"kind": "constant", "value": int(net[-1])}
+                continue
+            driver = patched.driver.get(net)
+            if driver is not None and driver[0] in patched.registers:
+                register = driver[0]
+                if register in base.registers:
+                    base_net, base_pin = register_output[register]
+                    leaves[net] = {"kind": "register", "register": register, "nets": [base_net],
+                                   "polarity": 1 if base_pin == driver[1] else 0}
+                else:
+                    # a new register's own output; its spare flop gives QN
+                    leaves[net] = {"kind": "new_register", "register": register,
+                                   "polarity": 1 if driver[1] == "QN" else 0}
+                continue
+            if driver is None:
+                if net in base.netlist.inputs:
+                    leaves[net] = {"kind": "port", "nets": [net], "polarity": 1}
+                else:
+                    failures.append("undriven net %s in the cone of %s" % (net, name))
+                continue
+            value = patched.values[net]
+            if min(value.bit_count(), args.width - value.bit_count()) >= args.balance:
+                match = base_match(value)
+                if match:
+                    leaves[net] = {"kind": "net", "nets": match[1][:400], "polarity": match[0]}
+                    continue
+            if driver[0].startswith("assign:"):
+                failures.append("assign in the cone of %s" % name)
+                continue
+            gate_cell, gate_pins = patched.netlist.instances[driver[0]]
+            if patched.is_sequential(gate_cell):
+                failures.append("%s (%s) in the cone of %s" % (driver[0], gate_cell, name))
+                continue
+            outputs = library[gate_cell]["outputs"]
+            gates[net] = {"cell": gate_cell, "function": outputs[driver[1]],
+                          "inputs": {p: n for p, n in gate_pins.items() if p not in outputs}}
+            stack.extend(gates[net]["inputs"].values())
+            if len(gates) > 400:
+                failures.append("the patch exceeds 400 gates")
+                stack = []
+
+    # Patch logic as Verilog. Inputs are nets of the base (b_) and the QN
+    # outputs of the new registers' flops (qn_); d_ outputs feed their D pins.
+    def sanitize(text):
+        return "".join(c if c.isalnum() else "_" for c in text)
+
+    inputs = {}
+
+    def base_port(net, alternatives=None, register=False):
+        entry = inputs.setdefault("b_" + sanitize(net), {"net": net, "alternatives": [net],
+                                                          "is_register": register})
+        for other in alternatives or []:
+            if other not in entry["alternatives"]:
+                entry["alternatives"].append(other)
+        return "b_" + sanitize(net)
+
+    def new_port(register):
+        name = "qn_" + sanitize(netlist_sim.register_base(register))
+        inputs[name] = {"register": register}
+        return name
+
+    def inner(net):
+        return "n_" + sanitize(net)
+
+    def output_port(register):
+        return "d_" + sanitize(netlist_sim.register_base(register))
+
+    body = []
+    for net, leaf in sorted(leaves.items()):
+        kind = leaf["kind"]
+        if kind == "constant":
+            text = "1'b%d" % leaf["value"]
+        elif kind == "new_register":
+            text = ("" if leaf["polarity"] else "~") + new_port(leaf["register"])
+        else:
+            text = ("" if leaf["polarity"] else "~") + base_port(
+                leaf["nets"][0], leaf["nets"], leaf["kind"] == "register")
+        body.append("    assign %s = %s;" % (inner(net), text))
+    for net, gate in sorted(gates.items()):
+        pins = {p: inner(n) for p, n in gate["inputs"].items()}
+        body.append("    assign %s = %s;" % (inner(net), verilog_expression(gate["function"], pins)))
+
+    def verilog(expression):
+        if expression[0] == "const":
+            return "1'b%d" % expression[1]
+        if expression[0] == "leaf":
+            net = expression[1]
+            if net.startswith("new:"):
+                # the state is the complement of the flop's QN
+                return ("~" if expression[2] else "") + new_port(net[4:])
+            return ("" if expression[2] else "~") + base_port(net, index.get(base.values[net], [net])[:400])
+        joiner = " & " if expression[0] == "and" else " | "
+        return "(" + joiner.join(verilog(e) for e in expression[1]) + ")"
+
+    for target in targets:
+        line = verilog(target["expression"]) if "expression" in target else inner(target["data"])
+        body.append("    assign %s = %s;" % (output_port(target["register"]), line))
+    for target in targets:
+        target["output"] = output_port(target["register"])
+        target.pop("expression", None)
+
+    lines = ["module eco_logic ("]
+    ports = sorted(inputs) + [t["output"] for t in targets]
+    lines.append("    " + ",\n    ".join(ports))
+    lines.append(");")
+    lines += ["    input %s;" % name for name in sorted(inputs)]
+    lines += ["    output %s;" % t["output"] for t in targets]
+    lines += ["    wire %s;" % inner(net) for net in sorted(set(leaves) | set(gates))]
+    lines += body
+    lines.append("endmodule")
+    open(os.path.join(args.out, "eco_logic.v"), "w").write("\n".join(lines) + "\n")
+    candidates = sorted({net for info in inputs.values() for net in info.get("alternatives", [])})
+    open(os.path.join(args.out, "eco_candidates.txt"), "w").write("\n".join(candidates) + "\n")
+
+    report = {"base": args.base, "patched": args.patched, "width": args.width,
+              "registers": {"base": len(base_registers), "patched": len(patched_registers),
+                            "added": added, "removed": removed, "changed": changed},
+              "targets": targets, "inputs": inputs,
+              "gates": len(gates), "gate_cells": sorted(g["cell"] for g in gates.values()),
+              "failures": failures}
+    json.dump(report, open(os.path.join(args.out, "eco_match.json"), "w"), indent=1)
+
+    print("eco_match: registers base %d, patched %d, added %d, changed %d, removed %d"
+          % (len(base_registers), len(patched_registers), len(added), len(changed), len(removed)))
+    for name in added:
+        print("  added   %s" % name)
+    for name in changed:
+        print("  changed %s" % name)
+    print("eco_match: %d cut points, %d gates of the resynthesis left to build" % (len(leaves), len(gates)))
+    for net, leaf in sorted(leaves.items()):
+        print("  cut %-44s %-12s %s%s" % (inner(net)[:44], leaf["kind"],
+                                          "" if leaf.get("polarity", 1) else "~",
+                                          leaf.get("nets", [leaf.get("register", leaf.get("value"))])[0]))
+    for failure in failures:
+        print("eco_match: FAIL %s" % failure)
+    if failures:
+        return 1
+    print("eco_match: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

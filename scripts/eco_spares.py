@@ -1,0 +1,515 @@
+#!/usr/bin/env python3
+# ============================================================
+# eco_spares.py  Patch logic mapped onto placed spare cells
+# ============================================================
+"""Maps the patch logic that eco_match.py writes onto the spare mix, picks
+the nearest free spare cell of each type, and writes the database edits as
+a Tcl script of plain odb calls. No cell is added, removed or moved."""
+
+import argparse
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_sim  # noqa: E402
+
+# Gates of the mapper's library: spare type, mapper pins to cell pins, output,
+# area and delay. The delays are in stages of about 100 ps at the slow
+# corner, which is what a spare of drive 1 takes with its wire.
+GATES = {
+    "INV":   ("inv",  {"A": "A"}, "Y", 1.0, 0.8),
+    "BUF":   ("buf",  {"A": "A"}, "Y", 1.0, 1.0),
+    "NAND2": ("nand", {"A": "A", "B": "B"}, "Y", 1.5, 1.0),
+    "NOR2":  ("nor",  {"A": "A", "B": "B"}, "Y", 1.5, 1.2),
+    "AOI21": ("aoi",  {"A1": "A1", "A2": "A2", "B": "B"}, "Y", 2.0, 1.3),
+    "OAI21": ("oai",  {"A1": "A1", "A2": "A2", "B": "B"}, "Y", 2.0, 1.3),
+    "XOR2":  ("xor",  {"A": "A", "B": "B"}, "Y", 3.0, 1.8),
+    "XNOR2": ("xnor", {"A": "A", "B": "B"}, "Y", 3.0, 1.8),
+}
+FUNCTIONS = {
+    "INV": "!A", "BUF": "A", "NAND2": "!(A*B)", "NOR2": "!(A+B)",
+    "AOI21": "!((A1*A2)+B)", "OAI21": "!((A1+A2)*B)",
+    "XOR2": "(A*!B)+(!A*B)", "XNOR2": "(A*B)+(!A*!B)",
+}
+STAGE_PS = 100.0
+WIRE_PS_PER_UM = 2.2
+
+
+def fail(message):
+    print("eco_spares: FAIL " + message)
+    sys.exit(1)
+
+
+def read_def_components(path):
+    text = open(path).read()
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not section:
+        fail("no COMPONENTS in " + path)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = {}
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            name = match.group(1).replace("\\", "")
+            components[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+    return components
+
+
+def map_logic(logic_path, work, kinds, arrival, output):
+    """Maps one output of the patch onto the spare types with ABC, each input
+    arriving at its own time, so that late taps meet the last gates of a
+    cone. Outputs are mapped apart, so that no gate is shared between flops
+    that may lie far apart."""
+    text = open(logic_path).read()
+    body = text[text.index(");") + 2:]
+    ports = re.findall(r"input\s+(\w+);", body)
+    single = os.path.join(work, "logic_%s.v" % output)
+    open(single, "w").write("module eco_logic (%s, %s);\n" % (", ".join(ports), output) +
+                            "".join(l + "\n" for l in body.splitlines()
+                                    if not re.match(r"\s*output\s", l) or (" %s;" % output) in l))
+    blif = os.path.join(work, "logic_%s.blif" % output)
+    run = subprocess.run(["yosys", "-q", "-p", "read_verilog %s; hierarchy -top eco_logic; proc; opt; "
+                          "techmap; opt -fast; opt_clean -purge; write_blif %s" % (single, blif)],
+                         capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
+    if run.returncode != 0:
+        fail("reading the patch logic failed: " + run.stderr[-400:])
+    lines = open(blif).read().splitlines()
+    inputs = []
+    for line in lines:
+        if line.startswith(".inputs"):
+            inputs += line.split()[1:]
+    timed = []
+    for line in lines:
+        timed.append(line)
+        if line.startswith(".outputs"):
+            for name in inputs:
+                timed.append(".input_arrival %s %.2f %.2f" % (name, arrival(name), arrival(name)))
+    open(blif, "w").write("\n".join(timed) + "\n")
+    genlib = os.path.join(work, "spares.genlib")
+    gate_lines = []
+    for name, (kind, pins, gate_output, area, delay) in GATES.items():
+        if kind not in kinds:
+            continue
+        gate_lines.append("GATE %s %.1f Y=%s; PIN * %s 1 999 %.1f 0 %.1f 0"
+                          % (name, area, FUNCTIONS[name], "NONINV" if name == "BUF" else
+                             "UNKNOWN" if name.startswith("X") else "INV", delay, delay))
+    gate_lines += ["GATE ZERO 0 Y=CONST0;", "GATE ONE 0 Y=CONST1;"]
+    open(genlib, "w").write("\n".join(gate_lines) + "\n")
+    mapped = os.path.join(work, "mapped_%s.blif" % output)
+    run = subprocess.run(["yosys-abc", "-c", "read_genlib %s; read_blif %s; strash; dch; map; "
+                          "print_stats; write_blif %s" % (genlib, blif, mapped)],
+                         capture_output=True, text=True)
+    if run.returncode != 0 or not os.path.exists(mapped):
+        fail("mapping failed: " + (run.stdout + run.stderr)[-400:])
+    stats = [l for l in run.stdout.splitlines() if "area" in l and "delay" in l]
+    gates, outputs = [], []
+    text = open(mapped).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == ".outputs":
+            outputs += words[1:]
+        elif words[0] == ".gate":
+            pins = dict(w.split("=", 1) for w in words[2:])
+            for pin, signal in pins.items():
+                if signal.startswith("new_"):
+                    pins[pin] = "%s_%s" % (output, signal)
+            if words[1] in ("ZERO", "ONE"):
+                fail("a constant in the mapped patch")
+            gates.append((words[1], pins))
+        elif words[0] == ".names":
+            fail("unmapped logic in the patch: " + line)
+    return gates, inputs, outputs, (stats[-1] if stats else "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("match", help="folder written by eco_match.py")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the database to patch")
+    parser.add_argument("--netlist", required=True, help="netlist of the same database")
+    parser.add_argument("--slacks", help="setup slack of the candidate taps, from eco_slacks.tcl")
+    parser.add_argument("--mix", required=True,
+                        help="spare types as type=master pairs, comma separated")
+    parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--reach", type=float, default=25.0,
+                        help="distance in um beyond which a pick is reported")
+    parser.add_argument("--buffer-step", type=float, default=45.0,
+                        help="longest patch wire in um before a spare buffer is put in")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    mix = dict(item.split("=") for item in args.mix.split(","))
+    for kind in ("inv", "buf", "flop", "nand", "nor"):
+        if kind not in mix:
+            fail("the mix has no %s" % kind)
+    match = json.load(open(os.path.join(args.match, "eco_match.json")))
+    if match["failures"]:
+        fail("the match has failures")
+    components = read_def_components(args.def_path)
+    netlist = netlist_sim.Netlist(args.netlist)
+    driver_of = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if pin in ("Y", "QN", "Q", "CON", "SN", "H", "L"):
+                driver_of[net] = name
+    arrivals = {}
+    if args.slacks:
+        for line in open(args.slacks):
+            words = line.split()
+            if len(words) != 3:
+                fail("unparsed slack line: " + line.strip())
+            arrivals[words[0]] = float(words[2])
+
+    # Free spares by type
+    free = {kind: [] for kind in mix}
+    for name, (master, x, y) in components.items():
+        if not name.startswith(args.prefix):
+            continue
+        for kind, spare_master in mix.items():
+            if master == spare_master:
+                free[kind].append((name, x, y))
+    if not any(free.values()):
+        fail("no spare cell found with prefix %s" % args.prefix)
+    spare_spot = {name: (x, y) for kind in free for name, x, y in free[kind]}
+    used = set()
+
+    # A flop that is clocked later gives its D path more time, so each ps of
+    # clock arrival counts as much as a ps of spare wire.
+    def pick(kind, x, y):
+        best = None
+        for name, sx, sy in free[kind]:
+            if name in used:
+                continue
+            distance = math.hypot(sx - x, sy - y)
+            cost = distance
+            if kind == "flop":
+                cost = distance - arrivals.get("clock:" + name, 0.0) / WIRE_PS_PER_UM
+            if best is None or cost < best[-1]:
+                best = (distance, name, sx, sy, cost)
+        if best is None:
+            fail("no free spare of type %s" % kind)
+        used.add(best[1])
+        return best[:4]
+
+    def centroid(points):
+        points = [p for p in points if p]
+        if not points:
+            return None
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def driver_place(net):
+        driver = driver_of.get(net)
+        return components[driver][1:] if driver in components else None
+
+    # Inputs of the patch logic that read each target, by the logic's text
+    logic = open(os.path.join(args.match, "eco_logic.v")).read()
+    assigns = dict(re.findall(r"assign\s+(\w+)\s*=\s*(.*?);", logic))
+
+    def support(name, seen=None):
+        seen = seen if seen is not None else set()
+        if name in seen:
+            return set()
+        seen.add(name)
+        if name in match["inputs"]:
+            return {name}
+        found = set()
+        for word in re.findall(r"[A-Za-z_]\w*", assigns.get(name, "")):
+            found |= support(word, seen)
+        return found
+
+    # Each target belongs to a unit of the RTL (g_cluster[1].u_cluster, u_regs).
+    # Of the base nets with a tap's function, the one that would reach the
+    # unit's centre first is taken, counting its arrival and the spare wire.
+    unit_points = {}
+    for name, (master, x, y) in components.items():
+        if "$_" in name and "." in name:
+            unit_points.setdefault(name.rsplit(".", 1)[0], []).append((x, y))
+    anchors = {}
+    target_inputs = {}
+    for target in match["targets"]:
+        inputs = support(target["output"])
+        target_inputs[target["output"]] = inputs
+        unit = target["register"].rsplit(".", 1)[0]
+        if unit not in unit_points:
+            fail("no placed register of unit %s" % unit)
+        anchor = centroid(unit_points[unit])
+        if target["kind"] == "changed" and target["register"] in components:
+            anchor = components[target["register"]][1:]
+        target["anchor"] = anchor
+        for port in inputs:
+            anchors.setdefault(port, []).append(anchor)
+    for port, points in anchors.items():
+        info = match["inputs"][port]
+        anchor = centroid(points)
+        if "net" not in info:
+            continue
+        options = []
+        for net in info.get("alternatives", [info["net"]]):
+            place = driver_place(net)
+            if place:
+                distance = math.hypot(place[0] - anchor[0], place[1] - anchor[1])
+                options.append((arrivals.get(net, 0.0) + WIRE_PS_PER_UM * distance, net))
+        if options:
+            info["net"] = min(options)[1]
+
+    # Mapping, with each tap arriving by its slack
+    def arrival(port):
+        info = match["inputs"].get(port, {})
+        if "net" not in info:
+            return 0.0
+        return arrivals.get(info["net"], 0.0) / STAGE_PS
+
+    gates, stats = [], ""
+    for target in match["targets"]:
+        mapped, _, _, target_stats = map_logic(os.path.join(args.match, "eco_logic.v"), args.out,
+                                               set(mix), arrival, target["output"])
+        gates += mapped
+        stats += "%s: %s\n" % (target["output"], " ".join(target_stats.split()[3:]))
+    for name, pins in gates:
+        if name not in GATES:
+            fail("mapped gate %s is no spare type" % name)
+    driver_gate = {pins["Y"]: index for index, (name, pins) in enumerate(gates)}
+
+    # Places: the taps' drivers and changed registers stay where they are;
+    # gates and new flops settle at the mean of what they connect to, as in
+    # a force-directed placement, and then take the nearest free spare.
+    fixed = {}
+    for port, info in match["inputs"].items():
+        if "net" in info:
+            fixed[port] = driver_place(info["net"])
+    movable = {}
+    for target in match["targets"]:
+        if target["kind"] == "changed":
+            if target["register"] not in components:
+                fail("register %s not in the DEF" % target["register"])
+            fixed["D:" + target["output"]] = components[target["register"]][1:]
+        else:
+            movable["flop:" + target["register"]] = target["anchor"]
+    edges = {}
+
+    def connect(a, b):
+        edges.setdefault(a, []).append(b)
+        edges.setdefault(b, []).append(a)
+
+    flop_node = {}
+    for target in match["targets"]:
+        flop_node[target["output"]] = ("D:" + target["output"]) if target["kind"] == "changed" \
+            else "flop:" + target["register"]
+    qn_node = {port: "flop:" + info["register"] for port, info in match["inputs"].items()
+               if "register" in info and not isinstance(info["register"], bool)}
+    for index, (name, pins) in enumerate(gates):
+        node = "gate:%d" % index
+        movable[node] = None
+        for pin, signal in pins.items():
+            if pin == "Y":
+                continue
+            if signal in driver_gate:
+                connect(node, "gate:%d" % driver_gate[signal])
+            elif signal in qn_node:
+                connect(node, qn_node[signal])
+            elif signal in fixed:
+                connect(node, signal)
+    for target in match["targets"]:
+        signal = target["output"]
+        if signal in driver_gate:
+            connect(flop_node[signal], "gate:%d" % driver_gate[signal])
+        elif signal in qn_node:
+            connect(flop_node[signal], qn_node[signal])
+        elif signal in fixed:
+            connect(flop_node[signal], signal)
+    position = dict(fixed)
+    for node, start in movable.items():
+        neighbours = [fixed[n] for n in edges.get(node, []) if n in fixed and fixed[n]]
+        position[node] = start or centroid(neighbours) or centroid([t["anchor"] for t in match["targets"]])
+    for _ in range(40):
+        for node in movable:
+            points = [position[n] for n in edges.get(node, []) if position.get(n)]
+            if points:
+                position[node] = centroid(points)
+
+    placement = {}
+    flop_of = {}
+    for target in match["targets"]:
+        port = target["output"]
+        if target["kind"] == "changed":
+            placement[port] = (target["register"], components[target["register"]][1:])
+        else:
+            distance, name, sx, sy = pick("flop", *position["flop:" + target["register"]])
+            placement[port] = (name, (sx, sy))
+            flop_of[target["register"]] = name
+    gate_spot = {}
+    picks = []
+    for index, (name, pins) in enumerate(gates):
+        distance, spare, sx, sy = pick(GATES[name][0], *position["gate:%d" % index])
+        gate_spot[index] = (sx, sy)
+        picks.append((index, name, spare, distance))
+
+    # Signals: base nets, the new flops' QN nets, and new nets
+    def signal_net(signal):
+        if signal in match["inputs"]:
+            info = match["inputs"][signal]
+            if "net" in info:
+                return info["net"]
+            return "$q(%s)" % flop_of[info["register"]]
+        for target in match["targets"]:
+            if signal == target["output"] and signal not in driver_gate:
+                fail("output %s has no gate" % signal)
+        return "eco_%s" % signal
+
+    def signal_spot(signal):
+        if signal in driver_gate:
+            return gate_spot[driver_gate[signal]]
+        info = match["inputs"].get(signal, {})
+        if "net" in info:
+            return driver_place(info["net"])
+        if "register" in info:
+            return spare_spot[flop_of[info["register"]]]
+        return None
+
+    loads = []
+    for index, name, spare, distance in picks:
+        for pin, spare_pin in GATES[name][1].items():
+            loads.append((spare, spare_pin, gates[index][1][pin], spare_spot[spare]))
+    for target in match["targets"]:
+        instance, spot = placement[target["output"]]
+        signal = target["output"]
+        if signal not in driver_gate and signal not in match["inputs"]:
+            fail("no driver for %s" % signal)
+        loads.append((instance, "D", signal, spot))
+
+    def tcl_word(text):
+        if text.startswith("$q("):
+            return '"' + text + '"'
+        return "{" + text + "}"
+
+    tcl = ["set block [ord::get_db_block]", ""]
+    tcl += [
+        "proc eco_net {name} {",
+        "    set block [ord::get_db_block]",
+        "    set net [$block findNet $name]",
+        "    if {$net eq \"NULL\"} { set net [odb::dbNet_create $block $name] }",
+        "    return $net",
+        "}",
+        "",
+        "# dont_touch guards the spares and their ties against the flow's repairs,",
+        "# not against this patch.",
+        "proc eco_connect {instance pin net_name} {",
+        "    set block [ord::get_db_block]",
+        "    set inst [$block findInst $instance]",
+        "    if {$inst eq \"NULL\"} { error \"eco: no instance $instance\" }",
+        "    set iterm [$inst findITerm $pin]",
+        "    if {$iterm eq \"NULL\"} { error \"eco: no pin $instance/$pin\" }",
+        "    set old [$iterm getNet]",
+        "    if {$old ne \"NULL\"} { lappend ::eco_old_nets [$old getName] }",
+        "    set net [eco_net $net_name]",
+        "    set guarded [$inst isDoNotTouch]",
+        "    $inst setDoNotTouch 0",
+        "    if {$old ne \"NULL\"} {",
+        "        set old_guarded [$old isDoNotTouch]",
+        "        $old setDoNotTouch 0",
+        "    }",
+        "    $iterm disconnect",
+        "    $iterm connect $net",
+        "    if {$old ne \"NULL\"} { $old setDoNotTouch $old_guarded }",
+        "    $inst setDoNotTouch $guarded",
+        "    lappend ::eco_nets $net_name",
+        "}",
+        "",
+        "# A spare flop's QN drives its scan chain; the patch adds loads to it.",
+        "proc eco_output_net {instance pin name} {",
+        "    set block [ord::get_db_block]",
+        "    set iterm [[$block findInst $instance] findITerm $pin]",
+        "    set net [$iterm getNet]",
+        "    if {$net eq \"NULL\"} {",
+        "        set net [eco_net $name]",
+        "        $iterm connect $net",
+        "    }",
+        "    lappend ::eco_nets [$net getName]",
+        "    return [$net getName]",
+        "}",
+        "set ::eco_nets {}",
+        "set ::eco_old_nets {}",
+        "",
+    ]
+    for name in flop_of.values():
+        tcl.append("set q(%s) [eco_output_net %s QN %s]" % (name, tcl_word(name), tcl_word("eco_q_%s" % name)))
+
+    # The loads of a signal that lie far from its driver share one chain of
+    # spare buffers, laid towards their centre.
+    buffers = []
+    by_signal = {}
+    for instance, pin, signal, spot in loads:
+        by_signal.setdefault(signal, []).append((instance, pin, spot))
+    for signal, sinks in by_signal.items():
+        net = signal_net(signal)
+        start = signal_spot(signal)
+        far = [sink for sink in sinks if start is not None and
+               math.hypot(sink[2][0] - start[0], sink[2][1] - start[1]) > args.buffer_step]
+        near = [sink for sink in sinks if sink not in far]
+        for instance, pin, spot in near:
+            tcl.append("eco_connect %s %s %s" % (tcl_word(instance), pin, tcl_word(net)))
+        if not far:
+            continue
+        end = centroid([sink[2] for sink in far])
+        length = math.hypot(end[0] - start[0], end[1] - start[1])
+        stages = max(1, int(length // args.buffer_step))
+        for stage in range(1, stages + 1):
+            fraction = stage / (stages + 1)
+            distance, name, sx, sy = pick("buf", start[0] + (end[0] - start[0]) * fraction,
+                                          start[1] + (end[1] - start[1]) * fraction)
+            new_net = "eco_buffer_%d" % len(buffers)
+            tcl.append("eco_connect %s A %s" % (tcl_word(name), tcl_word(net)))
+            tcl.append("eco_connect %s Y %s" % (tcl_word(name), tcl_word(new_net)))
+            buffers.append((name, distance))
+            net = new_net
+        for instance, pin, spot in far:
+            tcl.append("eco_connect %s %s %s" % (tcl_word(instance), pin, tcl_word(net)))
+    for index, name, spare, distance in picks:
+        tcl.append("eco_connect %s Y %s" % (tcl_word(spare), tcl_word(signal_net(gates[index][1]["Y"]))))
+    for register, spare in flop_of.items():
+        tcl.append("[$block findInst %s] rename %s" % (tcl_word(spare), tcl_word(register)))
+    tcl.append("set ::eco_registers {}")
+    for target in match["targets"]:
+        tcl.append("lappend ::eco_registers %s" % tcl_word(target["register"]))
+    open(os.path.join(args.out, "eco_patch.tcl"), "w").write("\n".join(tcl) + "\n")
+
+    # Report
+    counts = {}
+    for index, name, spare, distance in picks:
+        counts[GATES[name][0]] = counts.get(GATES[name][0], 0) + 1
+    counts["buf"] = counts.get("buf", 0) + len(buffers)
+    counts["flop"] = len(flop_of)
+    far = sum(1 for p in picks if p[3] > args.reach) + sum(1 for b in buffers if b[1] > args.reach)
+    lines = ["Spare cells taken by the patch", "", "Mapping, output by output:"] + stats.splitlines() + [""]
+    lines.append("%-8s %-28s %8s" % ("type", "spare", "distance"))
+    for index, name, spare, distance in picks:
+        lines.append("%-8s %-28s %8.1f" % (GATES[name][0], spare, distance))
+    for name, distance in buffers:
+        lines.append("%-8s %-28s %8.1f" % ("buf", name, distance))
+    for register, spare in flop_of.items():
+        lines.append("%-8s %-28s -> %s" % ("flop", spare, register))
+    lines.append("")
+    lines.append("used by type: " + ", ".join("%s %d" % item for item in sorted(counts.items())))
+    lines.append("free by type: " + ", ".join("%s %d" % (k, sum(1 for n, _, _ in v if n not in used))
+                                              for k, v in sorted(free.items())))
+    lines.append("picks beyond %.0f um: %d" % (args.reach, far))
+    open(os.path.join(args.out, "eco_spares.rpt"), "w").write("\n".join(lines) + "\n")
+    taps = sorted({info["net"] for port, info in match["inputs"].items() if "net" in info})
+    open(os.path.join(args.out, "eco_taps.txt"), "w").write("\n".join(taps) + "\n")
+    for target in match["targets"]:
+        target.pop("anchor", None)
+    json.dump({"flops": flop_of, "gates": [p[2] for p in picks], "buffers": [b[0] for b in buffers],
+               "counts": counts, "taps": taps}, open(os.path.join(args.out, "eco_spares.json"), "w"), indent=1)
+    print("\n".join(lines[-3:]))
+    print("eco_spares: PASS %d gates, %d buffers and %d flops" % (len(picks), len(buffers), len(flop_of)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -83,6 +83,10 @@ if step synthesis make synth THREADS="$threads" \
     must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan \
         CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=build/salema_pimc/reports/faults
 
+    # Reach of the spare cells, on the placed design
+    step spare-reach make spare-reach SPARE_DEF=build/salema_pimc/results/3_3_place.def
+    step spare-reach-faults make spare-reach-fault SPARE_DEF=build/salema_pimc/results/3_3_place.def
+
     # Own checks of targets and of the chains on the placed design, and of
     # the reset behaviour on the RTL; each must also fail on a damaged input.
     placed=build/salema_pimc/results/3_3_place

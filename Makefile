@@ -300,7 +300,29 @@ endef
 $(eval $(call metal_eco_rules,$(TRIAL_BUILD),$(RESULTS)/5_2_route.odb,$(RESULTS)))
 $(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESULTS)))
 
-.PHONY: eco-trial meco
+.PHONY: eco-trial meco eco-faults
+
+# The patch's own checks on damaged inputs: a patched netlist that lost a
+# register of the base, and a patch that also moves a spare cell. Each
+# must fail with its own message.
+ECO_FAULTS := $(TRIAL_BUILD)/faults
+
+eco-faults: $(TRIAL_BUILD)/patch/eco_patch.tcl
+	@rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)/results $(ECO_FAULTS)/reports
+	python3 tests/cases/eco_faults.py $(ECO_SYNTH)/salema_pimc.v $(TRIAL_BUILD)/patch/eco_patch.tcl $(ECO_FAULTS)
+	@if python3 scripts/eco_match.py $(RESULTS)/6_final.v $(ECO_FAULTS)/lost_register.v \
+	        --out $(ECO_FAULTS)/match > $(ECO_FAULTS)/match.log 2>&1; then \
+	    echo "FAIL lost_register: the match passed"; exit 1; \
+	elif grep -q "FAIL registers of the base missing" $(ECO_FAULTS)/match.log; then \
+	    echo "lost_register fails as it must"; \
+	else echo "FAIL lost_register: no such failure"; tail -n 5 $(ECO_FAULTS)/match.log; exit 1; fi
+	@if FLOW_THREADS=$(MECO_THREADS) FLOW_ECO_DB=$(RESULTS)/5_2_route.odb FLOW_ECO_PATCH=$(ECO_FAULTS)/moved_cell.tcl \
+	        FLOW_RESULTS=$(ECO_FAULTS)/results FLOW_REPORTS=$(ECO_FAULTS)/reports \
+	        $(PNR) $(PNR_FLAGS) flow/eco_metal.tcl > $(ECO_FAULTS)/metal.log 2>&1; then \
+	    echo "FAIL moved_cell: the patch passed"; exit 1; \
+	elif grep -q "^FAIL cell .* changed" $(ECO_FAULTS)/reports/eco_metal.rpt; then \
+	    echo "moved_cell fails as it must"; \
+	else echo "FAIL moved_cell: no such failure"; tail -n 5 $(ECO_FAULTS)/metal.log; exit 1; fi
 
 eco-trial: $(TRIAL_BUILD)/results/6_final.def
 	@cat $(TRIAL_BUILD)/reports/eco_metal.rpt

@@ -63,6 +63,8 @@ must_fail floorplan-check-faults "^FAIL " make check-floorplan CHECK_CASE=tests/
     REPORTS=build/salema_pimc/reports/faults
 must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan \
     CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=build/salema_pimc/reports/faults
+step spare-reach make spare-reach
+step spare-reach-faults make spare-reach-fault
 step target-check make check-targets THREADS="$threads"
 must_fail target-check-faults "^FAIL placed standard cells" make check-targets CHECK_CASE=tests/cases/target_faults.tcl \
     REPORTS=build/salema_pimc/reports/faults
@@ -92,6 +94,11 @@ must_fail slack-compare-faults "slack_compare: FAILED" make slack-compare \
 # ------------------------------------------------------------
 # Vt-recovery ECO and hand-off views
 # ------------------------------------------------------------
+# The metal-only patch's trial on the block before its Vt ECO, whose taps
+# that ECO keeps, and the patch's own checks on damaged inputs
+step eco-trial make eco-trial THREADS="$threads"
+step eco-faults make eco-faults
+
 eco=build/salema_pimc_vt/results/6_final
 if step eco make eco; then
     step eco-floorplan-check make check-floorplan CHECK_DB=$eco.odb REPORTS=build/salema_pimc_vt/reports/floorplan

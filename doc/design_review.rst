@@ -235,3 +235,74 @@ them are listed below. Runs 07 and 08 are the run records of release 1.1.
      - The margin is set again from the flow's and sign-off's slack over
        every endpoint of the 1.1 routed block, gating checks included.
      - Run 08, section 5, and SIGNOFF PASS of the ECO'd 1.1 block
+
+5 Findings for release 1.2
+==========================
+
+Spare cells and the NLMS_SAT flag as a metal-only ECO were checked against
+the same requirements before layout. The findings and the tests that cover
+them are listed below. Runs 09 and 10 are the run records of this work,
+which is not released yet. A row whose test has not passed says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The clip of an adapted coefficient happens in each cluster, one
+       coefficient a cycle, and an apply can still discard the commit, so
+       a single sticky bit in the register file cannot see it.
+     - Serious
+     - Each cluster holds a pending bit that a taken, clipped step sets
+       and the end of the update clears, and sends an event to the
+       register file, as DLL_BOUND does. The patched RTL was synthesized
+       before the base closed.
+     - test=nlms_flag of the patched bench (a clipped commit, four
+       discards, a zero step, the set and clear sweep), sign-off's bench
+       on the patched copy, and the netlist difference in run 10
+   * - DR-20
+     - The Vt ECO spends the slack that the patch needs, and the patch may
+       not resize or swap a cell.
+     - Serious
+     - The Vt ECO keeps every cell behind the trial patch's taps. The
+       trial showed more: the clip settles about 700 ps after the clock,
+       at the end of the block's critical path, and no spare flop captures
+       it in time. The late signals were registered first, but three
+       trials still missed on that capture.
+     - make eco-trial (run 10, section 3). Open: the capture of the clip
+       misses by 26 to 102 ps, so sign-off of the patched block has not run
+   * - DR-21
+     - A pending bit behind the cluster's clock gate holds where an
+       ungated spare flop loads, so equiv and rtl find a difference.
+     - Serious
+     - Every new register is on the ungated clk, with its enable written
+       as logic.
+     - The register comparison of make eco-trial (no new register behind
+       a gate, run 10). Open: sign-off's equiv and rtl on the patched block
+   * - DR-22
+     - A spare flop renamed to its RTL name reads as a changed clock tree.
+     - Moderate
+     - The renamed spares are to be listed under frozen.except with their
+       reason.
+     - Open: the frozen check of salema_pimc_meco has not run
+   * - DR-23
+     - Inserting NLMS_SAT into status_sticky renames every DLL_BOUND
+       register.
+     - Moderate
+     - NLMS_SAT and the cluster bits are registers of their own names.
+     - The register comparison of the patched netlist against the base:
+       16 registers added, 2 changed (irq_status, own_rdata[3]), none
+       renamed or removed (run 10)
+   * - DR-24
+     - A grid that keeps spares out of the channels leaves the bank row's
+       registers beyond reach.
+     - Moderate
+     - The grid covers the bank row, with a module at the south end of a
+       channel that has none.
+     - make spare-reach (19.3 um on the routed base, limit 25 um) and its
+       five fault cases, in make signoff and CI

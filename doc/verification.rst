@@ -344,6 +344,22 @@ signoff`` on a clean checkout (run 08).
    * - Surviving mutants (make mutant-proof)
      - The proofs of section 3.2
      - 5 of 5 proved; each fault case fails
+   * - Spare reach (make spare-reach)
+     - Largest distance from a standard cell to its nearest spare module,
+       with every module whole and every spare RVT (run 10)
+     - 19.3 um on the spare base against 25 um; 5 of 5 damaged DEFs fail
+   * - Patched copy (make eco-sources)
+     - The patches of eco/ apply to a copy of the frozen sources without
+       fuzz
+     - Applies; a damaged patch stops the build
+   * - Metal-only patch (make eco-trial, make meco)
+     - The register comparison of the base and the patched netlist (no
+       register removed or renamed, none new behind a clock gate), the
+       patch's agreement on a second set of states, and no cell changed,
+       moved or added in the patched database
+     - Pass on the trial of run 10; make eco-faults: a patched netlist
+       that lost a base register and a patch that moves a spare cell both
+       fail
 
 The scan shift simulation also watches the chip enable (ce_in) and write
 enable (we_in) pins of every bank through both flushes. Both are active

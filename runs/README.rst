@@ -28,4 +28,9 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   O
                                    PASS, 3 seeds
 08    08_power_recovery   83430da  ECO sign-off,   +16.0      0         +10.0  0         0     15,477 cells
                                    PASS
+09    09_nlms_step        57e628b  bench, 688      n/a        n/a       n/a    n/a       n/a   n/a
+                                   runs
+10    10_spare_cells      3fd6da8  sign-off, PASS  +14.9      0         +9.4   0         0     15,525 cells
+                                   (base); patch
+                                   trial -102 ps
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================

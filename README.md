@@ -111,6 +111,41 @@ register is a scan flop with only an inverted output, and 7,762 of the
 and clock tree cells. The specification's plan was corrected to about
 100,000 at trial synthesis, with a ceiling of twice that.
 
+## Towards release 1.2
+
+Release 1.2 is not made yet. It adds spare cells to the block and the
+NLMS_SAT status flag (STATUS bit 3) as a metal-only ECO on that base. The
+state at the commit that carries this README is as follows.
+
+- The NLMS step study (run 09) ran 48 workload seeds at m = 3 and m = 4
+  with five gain floors: m = 4 converged at every seed with every floor,
+  m = 3 diverged at some seeds with every floor. The specification and the
+  interface now support m = 4 to 15. A committed coefficient clip alone
+  does not mark divergence, since converging runs clip while they settle;
+  a clip after the settling time does, and firmware clears the flag then
+  (specification, section 7.2).
+- Spare cells: 46 modules of 22 RVT cells, 1,012 in all (1.0% of the
+  placed cells), are placed after global placement on a 30 um grid and
+  stitched into the scan chains. Every standard cell lies within 19.3 um
+  of a module (`make spare-reach`, with five fault cases). The block with
+  spares gave SIGNOFF PASS as salema_pimc (29 checks) at 86.41 mW, setup
+  +14.9 ps and hold +9.4 ps (run 10, section 4). The layout of the
+  present sources is this spare base, not release 1.1's.
+- The flag is a patch in eco/ (RTL, model, bench) that `make eco-sources`
+  applies to a copy; its own configuration, signoff/salema_pimc_meco.toml,
+  passes lock, design, bench, coverage and mutants on the patched copy,
+  and CI runs its lock, design and bench.
+- The metal-only ECO flow (`make eco-trial`, `make meco`) matches the
+  patched netlist against the routed block, maps the new logic onto the
+  spares and routes it without adding, moving or resizing a cell. On the
+  spare base it misses timing by 26 to 102 ps where a spare flop captures
+  the clip of the coefficient sum, which settles at the end of the block's
+  critical path (run 10, section 3). So the patched block is not signed
+  off, and salema_pimc_vt was not run again on the spare base.
+
+Release 1.1 stays the released block. It is rebuilt from commit 02ef3e1
+(`git checkout 02ef3e1 && make signoff`).
+
 ## Hand-off views
 
 `make views` builds the views from the ECO'd database into build/views:
@@ -141,8 +176,13 @@ describes them and how the chip uses them.
 - The banks are black boxes with a typical-only timing view (10% derate on
   delays and check values), so their timing, power and IR figures are
   estimates.
-- The workload's NLMS diverges, in the model and the design alike, at 4 of
-  48 seeds tried (doc/verification.rst); the bench runs seed 1.
+- The workload runs NLMS at m = 3, below the supported range, and
+  diverges there at 4 of 48 seeds in the model and the design alike (run
+  09); the bench runs seed 1.
+- Release 1.2: the metal-only patch misses timing on the capture of the
+  clip (run 10); the plan's fallback, the capture by added cells with none
+  moved, is not built. The Vt ECO of the spare base, the patched block's
+  sign-off, its views and the release run have not run.
 - The hold margin at FF is 10.0 ps; sign-off's DRC draws 78 of 390
   windows a run.
 
@@ -158,6 +198,7 @@ describes them and how the chip uses them.
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, report and check scripts |
 | `scripts/` | GDS merge, layout picture, scan chain tracer, `make signoff` driver |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
+| `eco/` | The NLMS_SAT change as patches to RTL, model and bench, with its design file |
 | `runs/` | Table of runs, a record of each run that decided something, `signoff.csv` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | `tests/` | Scan and reset simulations, and bad inputs that the own checks must reject |
@@ -174,7 +215,11 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
     make equivalence               # placed netlist against the RTL
     make freeze-proof              # NLMS unit against release 1.0, from reset
     make slack-compare             # flow against sign-off slack, for the ECO margin
-    make eco                       # Vt-recovery ECO on the routed block
+    make spare-reach               # distance from any cell to its nearest spare module
+    make eco-sources eco-synth     # patched copy of the sources, and its synthesis
+    make eco-trial                 # metal-only patch of the block before its Vt ECO
+    make eco                       # Vt-recovery ECO on the routed block, trial taps kept
+    make meco                      # metal-only patch of the block after its Vt ECO
     make views check-views         # hand-off views and their check
     make signoff                   # every result from the sources, sign-off and the own checks
     bash .ci/run                   # what CI runs on every landing

@@ -130,9 +130,9 @@ The project's constraints count the port budgets from each clock's mean
 arrival at the registers through a helper of the sign-off installation.
 The hand-off SDC stands alone: it names instead the register clock pin
 that the routed database's own written constraints took as that
-reference (g_cluster[1].u_cluster.coef_shadow[7][10] for clk and
-u_apb.prdata[22] for pclk in the layout of release 1.1), and it sets no
-port driver.
+reference (u_loop.loop_step[0] for clk and u_apb.prdata[20] for pclk in
+the layout with spare cells, g_cluster[1].u_cluster.coef_shadow[7][10]
+and u_apb.prdata[22] in release 1.1's), and it sets no port driver.
 
 6.2 Check of the views
 ----------------------
@@ -158,29 +158,31 @@ in place of the FF one, an FF model with the SS least period, a missing
 model or record, an unread SDC command and an unread Liberty group), and
 passes only if each of them fails it.
 
-The figures below come from ``make views check-views`` on the database of
-the Vt-recovery ECO of release 1.1 (run 08, 16,669 cells swapped from LVT
-to RVT). The abstract equals release 1.0's byte for byte: it carries the
-209 signal pins and the supply pins VDD and VSS, with all 281 pin shapes
-equal to the DEF's, on an outline of 388.800 x 97.200 um. The models'
-slack agrees with the block's own within 1.0 ps at every port. The worst
-arcs of each interface and their margins against the budget are listed
-below, in ps. For inputs the arcs are setup and hold, for outputs the
-clock-to-output delay, late and early, with the cell derate.
+The figures below come from ``make views check-views`` on the database
+that the views in the repository are built from: the block with spare
+cells after its Vt-recovery ECO (run 10, 14,454 cells swapped from LVT to
+RVT), which is not a release yet. The abstract equals release 1.0's and
+1.1's byte for byte: it carries the 209 signal pins and the supply pins VDD
+and VSS, with all 281 pin shapes equal to the DEF's, on an outline of
+388.800 x 97.200 um. The models' slack agrees with the block's own within
+1.0 ps at every port. The worst arcs of each interface and their margins
+against the budget are listed below, in ps. For inputs the arcs are setup
+and hold, for outputs the clock-to-output delay, late and early, with the
+cell derate.
 
 ======  ===========  =====  =========  =========  =========  ======  ======
 Corner  Ports        Clock  Budget     Late arc   Early arc  Setup   Hold
 ======  ===========  =====  =========  =========  =========  ======  ======
-SS      tx inputs    clk    365 ps     -120.7     259.6      211.3   65.6
-SS      rx inputs    clk    325 ps     -104.6     250.1      235.2   75.1
-SS      rx outputs   clk    325 ps     626.4      460.6      170.6   119.4
-SS      APB inputs   pclk   5 ns       81.0       350.2      4322.3  38.5
-SS      APB outputs  pclk   5 ns       681.5      521.1      4515.2  116.4
-FF      tx inputs    clk    365 ps     -93.7      175.1      316.5   17.9
-FF      rx inputs    clk    325 ps     -88.6      171.0      351.4   22.0
-FF      rx outputs   clk    325 ps     341.2      261.3      323.6   52.3
-FF      APB inputs   pclk   5 ns       34.0       185.7      4560.2  12.1
-FF      APB outputs  pclk   5 ns       341.6      265.5      4664.2  51.7
+SS      tx inputs    clk    365 ps     -80.7      248.8      172.5   75.3
+SS      rx inputs    clk    325 ps     -92.3      235.6      224.0   88.4
+SS      rx outputs   clk    325 ps     675.4      457.4      120.4   117.3
+SS      APB inputs   pclk   5 ns       99.9       347.4      4307.7  36.9
+SS      APB outputs  pclk   5 ns       677.2      519.7      4515.2  119.3
+FF      tx inputs    clk    365 ps     -75.2      165.3      298.3   27.4
+FF      rx inputs    clk    325 ps     -82.3      163.7      345.5   28.9
+FF      rx outputs   clk    325 ps     358.5      260.5      306.0   51.8
+FF      APB inputs   pclk   5 ns       37.8       183.2      4559.2  11.9
+FF      APB outputs  pclk   5 ns       339.4      265.2      4663.6  54.2
 ======  ===========  =====  =========  =========  =========  ======  ======
 
 The clock pins of the same models give the figures below, in ps at no
@@ -191,18 +193,20 @@ least period is the model's, which equals the block's own.
 ======  =====  ==========  =========  ======  =============
 Corner  Clock  Tree early  Tree late  Mean    Least period
 ======  =====  ==========  =========  ======  =============
-SS      clk    309.7       361.2      333.2   803.5
-SS      pclk   385.7       406.8      396.7   768.7
-FF      clk    185.7       214.6      201.0   446.3
-FF      pclk   200.8       211.9      205.8   475.6
+SS      clk    305.9       357.2      332.0   806.0
+SS      pclk   380.8       400.1      392.4   789.7
+FF      clk    189.7       215.7      200.7   468.0
+FF      pclk   197.5       206.5      203.1   479.7
 ======  =====  ==========  =========  ======  =============
 
-The mean arrivals are earlier than those of release 1.0's models: at SS by
-28.0 ps for clk (361.2 ps in 1.0) and 35.1 ps for pclk (431.8 ps), at FF
-by 18.7 ps (219.7 ps) and 16.9 ps (222.7 ps). Release 1.1 adds clock gates
-of synthesis and places its cells anew, so its trees differ. A chip that
-balanced its tree against 1.0's mean arrivals must move the block's clock
-pins by these amounts, or lose them from the port budgets.
+Against release 1.1's models (333.2 and 396.7 ps at SS, 201.0 and 205.8 ps
+at FF), the mean arrivals are earlier by 1.2 ps for clk and 4.3 ps for pclk
+at SS, and by 0.3 and 2.7 ps at FF. Release 1.1's mean arrivals were
+earlier than release 1.0's (361.2 and 431.8 ps at SS, 219.7 and 222.7 ps at
+FF), since it added the clock gates of synthesis and placed its cells anew.
+A chip that balanced its tree against an earlier release's mean arrivals
+must move the block's clock pins by these amounts, or lose them from the
+port budgets.
 
 An FF model written with both corners loaded was also tried on release
 1.0's block before its ECO. Its arcs equalled those of the FF model written

@@ -188,15 +188,37 @@ of each scene from sign-off's timing reports (slack in ns)::
     shift TT setup 4.4615  psel -> u_apb.req_addr[7]
     shift TT hold  0.0162  u_loop.pending_cluster[0] -> g_cluster[2].u_cluster.cfg_rdata[20]
 
-5 Open
+5 Vt-recovery ECO of the spare base
+===================================
+
+``make slack-compare`` on the spare base against its sign-off timing gave a
+flow at most 21.7 ps above sign-off over all 35,233 endpoints (21.1 ps at
+the clock gate enables), so the ECO's margin of 30 ps stays. ``make eco``
+then kept the 1,028 cells behind the taps of trial 2 as they were, with the
+clock cells, and swapped 14,454 LVT cells to their RVT twins::
+
+    LVT cells                             36020
+      clock cells, kept                    1310
+      behind the patch's taps, kept        1028
+      candidates                          33682
+        swapped to RVT                    14454
+        undone twice, kept                15576
+        under the margin, kept             3652
+
+Setup at func SS went from +7.42 to +7.83 ps and hold at FF from +9.25 to
++10.12 ps in the flow's timer; RVT is 78.6% of the standard cells (79.5% in
+release 1.1) and TT leakage 1.065 mW. ``make views check-views
+check-views-fault`` passed on the result, and its LEF equals release 1.1's.
+
+6 Open
 ======
 
 The metal-only patch misses timing on the clip capture, so the patched
 block has not been signed off and release 1.2 is not made. The next step
 is the fallback of the plan: the capture of the clip by added cells, with
 no cell moved, and the miss recorded here. The spare base's own sign-off
-(salema_pimc) is in section 4. Not run: the Vt ECO with the trial's
-taps kept, salema_pimc_vt and salema_pimc_meco sign-off, the views, and the
-frozen check of the patch. make eco-faults shows the patch's own checks
+(salema_pimc) is in section 4, its Vt ECO in section 5. Not run:
+salema_pimc_meco sign-off, views of a patched database, and the frozen
+check of the patch. make eco-faults shows the patch's own checks
 failing on a patched netlist that lost a base register and on a patch that
 moves a spare cell.

@@ -272,8 +272,9 @@ which is not released yet. A row whose test has not passed says so.
      - The Vt ECO keeps every cell behind the trial patch's taps. The
        trial showed more: the clip settles about 700 ps after the clock,
        at the end of the block's critical path, and no spare flop captures
-       it in time. The late signals were registered first, but three
-       trials still missed on that capture.
+       it in time. The late signals were registered first, but the trials
+       still missed on that capture; a base with 100 ps of margin on the
+       coefficient registers brought the clip taps in time (run 10).
      - make eco-trial (run 10, section 3). Open: the capture of the clip
        misses by 26 to 102 ps, so sign-off of the patched block has not run
    * - DR-21

@@ -126,8 +126,14 @@ the later quarter of the registers around them (55 delay cells). The base
 closed at +12.4 ps. Its trial gave -56.2 ps at cluster 0's nlms_clip_seen
 and +38.5 ps at cluster 2's, but ten of the patched registers had no timed
 path in the trial's report, since the flops behind the added clock cells
-were not clocked in that session. It was not pursued, and neither change is
-in the flow.
+were not clocked in that session. A fifth try rebuilt the
+base with 100 ps of extra setup uncertainty on the coefficient registers
+alone, and no clock change. The base closed at +11.6 ps and the trial gave
+-63.4, -10.7 and +41.4 ps at the three nlms_clip_seen, with every endpoint
+timed. The clip taps now arrive early enough; cluster 0's miss runs
+through a tap of the discard logic at 914 ps that the mapping put four
+spare stages from the flop, since ABC's mapper here does not take the
+taps' arrival times. Neither base change is in the flow.
 
 The cause is the same in each. The clip is the select of the sat18
 multiplexer, at the end of the cluster's coefficient update, which is the
@@ -210,14 +216,56 @@ Setup at func SS went from +7.42 to +7.83 ps and hold at FF from +9.25 to
 release 1.1) and TT leakage 1.065 mW. ``make views check-views
 check-views-fault`` passed on the result, and its LEF equals release 1.1's.
 
+``signoff run signoff/salema_pimc_vt.toml -j 8`` on the result gave SIGNOFF
+PASS with 31 checks (frozen against the spare base, rebuilt views and the
+record among them; antenna, levels and faults not applicable). Its figures
+against release 1.1's ECO'd block (run 08) are listed below.
+
+==============================  ============  ============
+Figure (sign-off)               Release 1.1   Spare base,
+                                              after Vt ECO
+==============================  ============  ============
+Workload power, TT              86.64 mW      86.09 mW
+Leakage, TT                     1.065 mW      1.068 mW
+Placed cells                    100,276       100,829
+Setup WNS, func SS              +16.0 ps      +10.8 ps
+Hold WNS, FF (both modes)       +10.0 ps      +10.1 ps
+Clock skew                      51.0 ps       44.0 ps
+Port skew                       14.7 ps       13.5 ps
+IR drop                         0.59%         0.55%
+==============================  ============  ============
+
+The worst setup and hold path of each scene (slack in ns)::
+
+    func SS setup  0.0108  u_regs.cfg_wdata[15] -> g_cluster[2].u_cluster.coef_live[9][15]
+    func SS hold   0.0288  u_basis.gain_a[11] -> u_basis.gain_a[14]
+    func FF setup  0.2919  tx_q[2] -> u_basis.tx_q_q[2]
+    func FF hold   0.0101  u_search.g_delay[0].shadow[6] -> u_search.g_delay[2].live[8]
+    func TT setup  0.2437  g_cluster[1].u_cluster.issue_index[1]
+                           -> g_cluster[1].u_cluster.u_farrow_real.c2_0[19]
+    func TT hold   0.0177  psel -> u_apb.orphan
+    shift SS setup 4.2950  psel -> u_apb.req_addr[7]
+    shift SS hold  0.0288  u_basis.gain_a[11] -> u_basis.gain_a[14]
+    shift FF setup 4.5542  psel -> u_apb.req_addr[7]
+    shift FF hold  0.0101  u_search.g_delay[0].shadow[6] -> u_search.g_delay[2].live[8]
+    shift TT setup 4.4615  psel -> u_apb.req_addr[7]
+    shift TT hold  0.0177  psel -> u_apb.orphan
+
+Against release 1.1 the spares cost 553 placed cells and 5.2 ps of setup
+at func SS, and the workload power is 0.55 mW lower, within the spread of
+the clock tree's rebuild.
+
 6 Open
 ======
 
 The metal-only patch misses timing on the clip capture, so the patched
-block has not been signed off and release 1.2 is not made. The next step
-is the fallback of the plan: the capture of the clip by added cells, with
-no cell moved, and the miss recorded here. The spare base's own sign-off
-(salema_pimc) is in section 4, its Vt ECO in section 5. Not run:
+block has not been signed off and release 1.2 is not made. The fifth try
+points to a metal-only way on: setup margin on the coefficient registers
+in the base's repair, and a mapping of the patch that puts the latest taps
+at the last gate. Failing that, the plan's fallback is the capture of the
+clip by added cells, with no cell moved, and the miss recorded here. The spare base's own sign-off
+(salema_pimc) is in section 4, its Vt ECO and sign-off as salema_pimc_vt
+in section 5. Not run:
 salema_pimc_meco sign-off, views of a patched database, and the frozen
 check of the patch. make eco-faults shows the patch's own checks
 failing on a patched netlist that lost a base register and on a patch that

@@ -295,6 +295,15 @@ $(1)/results/6_final.def: $(1)/patch/eco_patch.tcl flow/eco_metal.tcl $(FLOW_MOD
 	@FLOW_THREADS=$(MECO_THREADS) FLOW_ECO_DB=$(2) FLOW_ECO_PATCH=$(1)/patch/eco_patch.tcl \
 	    FLOW_RESULTS=$(1)/results FLOW_REPORTS=$(1)/reports $(PNR) $(PNR_FLAGS) flow/eco_metal.tcl \
 	    > $(1)/logs/eco_metal.log 2>&1 || (tail -n 30 $(1)/logs/eco_metal.log; exit 1)
+
+# The patched database's netlist against the patched RTL's, register by
+# register on random states: nothing may be left to add or change.
+$(1)/reports/eco_verify.rpt: $(1)/results/6_final.def scripts/eco_match.py
+	@echo "== eco verify $(1)"
+	@python3 scripts/eco_match.py $(1)/results/6_final.v $(ECO_SYNTH)/salema_pimc.v --out $(1)/verify \
+	    > $(1)/reports/eco_verify.log 2>&1; status=$$$$?; grep -v "^  cut" $(1)/reports/eco_verify.log; \
+	    [ $$$$status -eq 0 ] && grep -q "added 0, changed 0, removed 0" $(1)/reports/eco_verify.log \
+	    && cp $(1)/reports/eco_verify.log $$@ || (echo "FAIL the patched database differs from the patched RTL"; exit 1)
 endef
 
 $(eval $(call metal_eco_rules,$(TRIAL_BUILD),$(RESULTS)/5_2_route.odb,$(RESULTS)))
@@ -303,8 +312,9 @@ $(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESUL
 .PHONY: eco-trial meco eco-faults
 
 # The patch's own checks on damaged inputs: a patched netlist that lost a
-# register of the base, and a patch that also moves a spare cell. Each
-# must fail with its own message.
+# register of the base, a patch that also moves a spare cell, and the
+# unpatched block offered as the patched one. Each must fail with its own
+# message.
 ECO_FAULTS := $(TRIAL_BUILD)/faults
 
 eco-faults: $(TRIAL_BUILD)/patch/eco_patch.tcl
@@ -323,11 +333,17 @@ eco-faults: $(TRIAL_BUILD)/patch/eco_patch.tcl
 	elif grep -q "^FAIL cell .* changed" $(ECO_FAULTS)/reports/eco_metal.rpt; then \
 	    echo "moved_cell fails as it must"; \
 	else echo "FAIL moved_cell: no such failure"; tail -n 5 $(ECO_FAULTS)/metal.log; exit 1; fi
+	@if python3 scripts/eco_match.py $(RESULTS)/6_final.v $(ECO_SYNTH)/salema_pimc.v --out $(ECO_FAULTS)/verify \
+	        > $(ECO_FAULTS)/verify.log 2>&1 && grep -q "added 0, changed 0, removed 0" $(ECO_FAULTS)/verify.log; then \
+	    echo "FAIL unpatched: the unpatched block passed as patched"; exit 1; \
+	elif grep -q "added 16, changed 2" $(ECO_FAULTS)/verify.log; then \
+	    echo "unpatched fails as it must"; \
+	else echo "FAIL unpatched: no such failure"; tail -n 5 $(ECO_FAULTS)/verify.log; exit 1; fi
 
-eco-trial: $(TRIAL_BUILD)/results/6_final.def
+eco-trial: $(TRIAL_BUILD)/results/6_final.def $(TRIAL_BUILD)/reports/eco_verify.rpt
 	@cat $(TRIAL_BUILD)/reports/eco_metal.rpt
 
-meco: $(MECO_RESULTS)/6_final.gds $(MECO_REPORTS)/wire_diff.rpt
+meco: $(MECO_RESULTS)/6_final.gds $(MECO_REPORTS)/wire_diff.rpt $(MECO_REPORTS)/eco_verify.rpt
 	@cat $(MECO_BUILD)/patch/eco_spares.rpt $(MECO_REPORTS)/eco_metal.rpt
 	@head -n 20 $(MECO_REPORTS)/wire_diff.rpt
 

@@ -355,11 +355,14 @@ signoff`` on a clean checkout (run 08).
    * - Metal-only patch (make eco-trial, make meco)
      - The register comparison of the base and the patched netlist (no
        register removed or renamed, none new behind a clock gate), the
-       patch's agreement on a second set of states, and no cell changed,
-       moved or added in the patched database
-     - Pass on the trial of run 10; make eco-faults: a patched netlist
-       that lost a base register and a patch that moves a spare cell both
-       fail
+       patch's agreement on a second set of states, no cell changed,
+       moved or added in the patched database, and the patched database's
+       netlist against the patched RTL's on random states
+     - Pass on the trial of run 10, whose patched netlist then equals the
+       patched RTL's register by register (16 registers renamed, none
+       left to add or change); make eco-faults: a patched netlist that
+       lost a base register, a patch that moves a spare cell and the
+       unpatched block offered as patched all fail
 
 The scan shift simulation also watches the chip enable (ce_in) and write
 enable (we_in) pins of every bank through both flushes. Both are active

@@ -99,7 +99,12 @@ by output, takes for each tap the equivalent net that reaches the unit
 first, places gates and flops where they connect, picks the nearest free
 spares and lays buffer chains on wires over 45 um. flow/eco_metal.tcl
 reconnects the spares, renames the flops, reroutes the touched nets and
-fails if a cell changed, moved or appeared.
+fails if a cell changed, moved or appeared. The patched database's netlist
+is then compared with the patched RTL's synthesis on random states, and
+trial 2's left nothing to add or change: its 16 renamed spare flops have
+the next states of the patched registers, and irq_status and own_rdata[3]
+theirs. This is a simulation, not a proof; sign-off's equiv has not run on
+a patched block.
 
 Three trials on the routed spare base before its Vt ECO are listed below. Each patched the block without a cell added, moved or resized, and
 routed without a DRC marker or antenna violation. The slack is the flow's

@@ -137,7 +137,10 @@ state at the commit that carries this README is as follows.
   and CI runs its lock, design and bench.
 - The metal-only ECO flow (`make eco-trial`, `make meco`) matches the
   patched netlist against the routed block, maps the new logic onto the
-  spares and routes it without adding, moving or resizing a cell. On the
+  spares and routes it without adding, moving or resizing a cell. The
+  patched database's netlist is then compared with the patched RTL's on
+  random states, and the trial's left nothing to add or change (a
+  simulation; sign-off's equiv has not run on a patched block). On the
   spare base it misses timing by 26 to 102 ps where a spare flop captures
   the clip of the coefficient sum, which settles at the end of the block's
   critical path (run 10, section 3). So the patched block is not signed

@@ -138,7 +138,13 @@ alone, and no clock change. The base closed at +11.6 ps and the trial gave
 timed. The clip taps now arrive early enough; cluster 0's miss runs
 through a tap of the discard logic at 914 ps that the mapping put four
 spare stages from the flop, since ABC's mapper here does not take the
-taps' arrival times. Neither base change is in the flow.
+taps' arrival times. scripts/eco_spares.py now writes each AND and OR of a
+patch by joining its two earliest taps first, so that the latest tap meets
+the last gate. On the fifth try's base that left -8.0 ps at cluster 1's
+nlms_clip_seen (whose logic is a cut of the resynthesis, not such an
+expression) and -1.2 ps at own_rdata[3], with cluster 0's at +86 ps; on
+the spare base itself the three captures read -89.2, -45.3 and -31.8 ps.
+Neither base change is in the flow.
 
 The cause is the same in each. The clip is the select of the sat18
 multiplexer, at the end of the cluster's coefficient update, which is the
@@ -266,8 +272,9 @@ the clock tree's rebuild.
 The metal-only patch misses timing on the clip capture, so the patched
 block has not been signed off and release 1.2 is not made. The fifth try
 points to a metal-only way on: setup margin on the coefficient registers
-in the base's repair, and a mapping of the patch that puts the latest taps
-at the last gate. Failing that, the plan's fallback is the capture of the
+in the base's repair, with the mapping that puts the latest taps at the
+last gate, came within 8 ps; the clip of cluster 1 still needs a
+decomposition into taps in place of a cut. Failing that, the plan's fallback is the capture of the
 clip by added cells, with no cell moved, and the miss recorded here. The spare base's own sign-off
 (salema_pimc) is in section 4, its Vt ECO and sign-off as salema_pimc_vt
 in section 5. Not run:

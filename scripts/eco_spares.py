@@ -59,6 +59,70 @@ def read_def_components(path):
     return components
 
 
+def order_by_arrival(expression, arrival):
+    """Rewrites an AND/OR expression of names so that each AND or OR is
+    built by joining its two earliest operands first, as in a Huffman tree,
+    which puts the latest operand at the last gate. Returns None for an
+    expression of another form."""
+    tokens = re.findall(r"\w+|[~&|()]|\S", expression)
+    position = 0
+
+    def parse_or():
+        nonlocal position
+        items = [parse_and()]
+        while position < len(tokens) and tokens[position] == "|":
+            position += 1
+            items.append(parse_and())
+        return items[0] if len(items) == 1 else ("|", items)
+
+    def parse_and():
+        nonlocal position
+        items = [parse_unary()]
+        while position < len(tokens) and tokens[position] == "&":
+            position += 1
+            items.append(parse_unary())
+        return items[0] if len(items) == 1 else ("&", items)
+
+    def parse_unary():
+        nonlocal position
+        token = tokens[position]
+        position += 1
+        if token == "~":
+            return ("~", [parse_unary()])
+        if token == "(":
+            inner = parse_or()
+            if tokens[position] != ")":
+                raise ValueError("unbalanced")
+            position += 1
+            return inner
+        if not re.fullmatch(r"\w+", token):
+            raise ValueError("unexpected " + token)
+        return token
+
+    try:
+        tree = parse_or()
+        if position != len(tokens):
+            return None
+    except (ValueError, IndexError):
+        return None
+
+    def emit(node):
+        if isinstance(node, str):
+            return node, arrival(node)
+        operator, items = node
+        if operator == "~":
+            text, time = emit(items[0])
+            return "~" + text, time
+        parts = sorted((emit(item)[::-1] for item in items), key=lambda part: part[0])
+        while len(parts) > 1:
+            (first_time, first), (second_time, second) = parts[0], parts[1]
+            joined = (max(first_time, second_time) + 1.0, "(%s %s %s)" % (first, operator, second))
+            parts = sorted(parts[2:] + [joined], key=lambda part: part[0])
+        return parts[0][1], parts[0][0]
+
+    return emit(tree)[0]
+
+
 def map_logic(logic_path, work, kinds, arrival, output):
     """Maps one output of the patch onto the spare types with ABC, each input
     arriving at its own time, so that late taps meet the last gates of a
@@ -68,9 +132,19 @@ def map_logic(logic_path, work, kinds, arrival, output):
     body = text[text.index(");") + 2:]
     ports = re.findall(r"input\s+(\w+);", body)
     single = os.path.join(work, "logic_%s.v" % output)
-    open(single, "w").write("module eco_logic (%s, %s);\n" % (", ".join(ports), output) +
-                            "".join(l + "\n" for l in body.splitlines()
-                                    if not re.match(r"\s*output\s", l) or (" %s;" % output) in l))
+    lines = []
+    ordered_any = False
+    for line in body.splitlines():
+        if re.match(r"\s*output\s", line) and (" %s;" % output) not in line:
+            continue
+        match = re.match(r"(\s*assign\s+%s\s*=\s*)(.*);\s*$" % re.escape(output), line)
+        if match:
+            ordered = order_by_arrival(match.group(2), arrival)
+            if ordered and re.search(r"[&|]", ordered):
+                line = match.group(1) + ordered + ";"
+                ordered_any = True
+        lines.append(line + "\n")
+    open(single, "w").write("module eco_logic (%s, %s);\n" % (", ".join(ports), output) + "".join(lines))
     blif = os.path.join(work, "logic_%s.blif" % output)
     run = subprocess.run(["yosys", "-q", "-p", "read_verilog %s; hierarchy -top eco_logic; proc; opt; "
                           "techmap; opt -fast; opt_clean -purge; write_blif %s" % (single, blif)],
@@ -100,8 +174,11 @@ def map_logic(logic_path, work, kinds, arrival, output):
     gate_lines += ["GATE ZERO 0 Y=CONST0;", "GATE ONE 0 Y=CONST1;"]
     open(genlib, "w").write("\n".join(gate_lines) + "\n")
     mapped = os.path.join(work, "mapped_%s.blif" % output)
-    run = subprocess.run(["yosys-abc", "-c", "read_genlib %s; read_blif %s; strash; dch; map; "
-                          "print_stats; write_blif %s" % (genlib, blif, mapped)],
+    # An ordered expression keeps its structure through a plain mapping; the
+    # resynthesized cones are rewritten by choice first.
+    script = "strash; map" if ordered_any else "strash; dch; map"
+    run = subprocess.run(["yosys-abc", "-c", "read_genlib %s; read_blif %s; %s; "
+                          "print_stats; write_blif %s" % (genlib, blif, script, mapped)],
                          capture_output=True, text=True)
     if run.returncode != 0 or not os.path.exists(mapped):
         fail("mapping failed: " + (run.stdout + run.stderr)[-400:])

@@ -145,8 +145,8 @@ state at the commit that carries this README is as follows.
   the clip of the coefficient sum, which settles at the end of the block's
   critical path (run 10, section 3). So the patched block is not signed
   off. A base closed with 100 ps of setup margin on the coefficient
-  registers brought the clip in time, and the remaining miss there lies in
-  the patch's mapping, which does not order the taps by arrival.
+  registers, with a mapping that joins the latest taps last, came within
+  8 ps (run 10, section 3); that base change is not in the flow yet.
 - The Vt ECO of the spare base keeps the 1,028 cells behind the trial
   patch's taps (DR-20), with the margin of 30 ps confirmed by
   `make slack-compare` (22 ps). The result gave SIGNOFF PASS as

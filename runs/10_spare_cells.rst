@@ -144,6 +144,9 @@ the last gate. On the fifth try's base that left -8.0 ps at cluster 1's
 nlms_clip_seen (whose logic is a cut of the resynthesis, not such an
 expression) and -1.2 ps at own_rdata[3], with cluster 0's at +86 ps; on
 the spare base itself the three captures read -89.2, -45.3 and -31.8 ps.
+A match that chose taps on two sets of states at once and confirmed them
+on a third wrote clusters 1 and 2's clip as taps (+35.1 and +13.0 ps on
+that base) but left cluster 0's to a cut (-240.0 ps), so it was not kept.
 Neither base change is in the flow.
 
 The cause is the same in each. The clip is the select of the sat18

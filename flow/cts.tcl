@@ -65,7 +65,9 @@ report_clock_tree $block $reports/4_1_clock.rpt
 # Setup and hold
 # ------------------------------------------------------------
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+patch_margin [expr {$patch_setup_margin + $clock_setup_uncertainty}] func
 repair_timing -setup -setup_margin $cts_setup_margin
+patch_margin 0 func
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect

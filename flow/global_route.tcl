@@ -40,7 +40,9 @@ report_timing_summary $reports/5_1_timing_routed.rpt
 # ------------------------------------------------------------
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+patch_margin [expr {$patch_setup_margin + $clock_setup_uncertainty}] func
 repair_timing -setup -setup_margin $route_setup_margin
+patch_margin 0 func
 
 # Bank inputs get more hold margin than the rest; the constraints of the
 # final reports are the modes' own again.

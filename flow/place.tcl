@@ -61,7 +61,9 @@ improve_placement
 
 # Setup is repaired on the legal placement, so that the annealing above
 # cannot undo it, and the few cells that the repair moves are legalized again.
+patch_margin [expr {$patch_setup_margin + $clock_setup_uncertainty}]
 repair_timing -setup
+patch_margin 0
 detailed_placement
 global_connect
 check_placement -verbose

@@ -175,3 +175,33 @@ proc first_stage {inst domains patterns} {
     }
     return 0
 }
+
+# Extra setup uncertainty on the clock pins of the registers whose cones
+# the metal-only patch taps. Each mode gets it, or the one constraint set
+# where no modes are read. A margin of 0 takes it off again.
+proc patch_margin {margin {modes {}}} {
+    global patch_margin_registers
+    set pins {}
+    foreach cell [get_cells *] {
+        set name [get_full_name $cell]
+        foreach pattern $patch_margin_registers {
+            if {[string match $pattern $name]} {
+                lappend pins {*}[get_pins -of_objects $cell -filter "name == CLK"]
+                break
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "patch_margin: no register matches $patch_margin_registers"
+    }
+    foreach mode [expr {[llength $modes] ? $modes : {{}}}] {
+        if {$mode ne ""} { set_mode $mode }
+        if {$margin > 0} {
+            set_clock_uncertainty -setup [expr {$margin}] $pins
+        } else {
+            unset_clock_uncertainty -setup $pins
+        }
+    }
+    if {[llength $modes]} { set_mode [lindex $modes 0] }
+    return [llength $pins]
+}

@@ -261,6 +261,24 @@ set hold_buffer_percent 30
 # between the repair and sign-off in run 04.
 set bank_hold_uncertainty 18
 
+# The metal-only patch taps the sat18 selects at the end of the
+# coefficient update and the read and interrupt registers of the status
+# word. Its flop takes the ungated clock, 40 to 60 ps before the gated
+# coefficient registers, and its gates and wires come on top. These
+# registers therefore get patch_setup_margin ps of extra setup uncertainty
+# while setup is repaired, from placement to global route, so that the
+# taps settle early enough (DR-20; run 10 found -58 to -102 ps without it).
+set patch_margin_registers {
+    g_cluster*.u_cluster.coef_live*
+    u_regs.own_rdata*
+    u_regs.irq_status*
+}
+set patch_setup_margin  [setting_from_env PATCH_SETUP_MARGIN 140]
+
+# A pin's uncertainty replaces its clock's, so the margin is added to the
+# functional mode's setup uncertainty of clk (constraints, func mode).
+set clock_setup_uncertainty 25
+
 # The Vt ECO keeps this setup slack in the flow's timer. The flow's timer
 # read up to 25.1 ps above sign-off's over every endpoint of the routed
 # block, clock gate enables included (make slack-compare, run 08); the

@@ -10,6 +10,7 @@ which is written as a small Verilog module over base nets."""
 import argparse
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -28,6 +29,22 @@ def liberty_paths(lib_dir, corner="SS"):
     if missing or not paths:
         raise SystemExit("eco_match: FAIL missing Liberty: %s" % missing)
     return paths
+
+
+def read_def_places(path):
+    """Places in um of the components of a DEF, by instance name."""
+    text = open(path).read()
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not section or not units:
+        sys.exit("eco_match: FAIL no COMPONENTS or UNITS in %s" % path)
+    scale = int(units.group(1))
+    places = {}
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            places[match.group(1).replace("\\", "")] = (int(match.group(2)) / scale, int(match.group(3)) / scale)
+    return places
 
 
 def popcount(value):
@@ -51,6 +68,10 @@ def main():
     parser.add_argument("--width", type=int, default=32768)
     parser.add_argument("--ignore-prefix", default="spare_",
                         help="base instances that the comparison leaves out")
+    parser.add_argument("--def", dest="def_path",
+                        help="DEF of the base, whose placement keeps taps within a target's unit")
+    parser.add_argument("--local-margin", type=float, default=10.0,
+                        help="um around a unit's cells within which its taps are sought first")
     parser.add_argument("--balance", type=int, default=64,
                         help="least ones or zeros that a net's signature needs to be a cut point")
     args = parser.parse_args()
@@ -126,21 +147,23 @@ def main():
     candidates = [(net, value) for value, nets in index.items() for net in nets]
     candidates += [("new:" + name, patched.registers[name]) for name in added]
 
+    space = {"mask": mask}
+
     def find_leaf(on, care, scope):
         for net, value in scope:
             if (value ^ on) & care == 0:
                 return ("leaf", net, 1)
-            if (~value ^ on) & care & mask == 0:
+            if (~value ^ on) & care & space["mask"] == 0:
                 return ("leaf", net, 0)
         return None
 
     def cover(on, care, kind, scope, picks=3):
-        off = ~on & care & mask if kind == "and" else on & care
-        chosen, combined = [], mask if kind == "and" else 0
+        off = ~on & care & space["mask"] if kind == "and" else on & care
+        chosen, combined = [], space["mask"] if kind == "and" else 0
         while off and len(chosen) < picks:
             best, best_gain = None, 0
             for net, value in scope:
-                for polarity, signal in ((1, value), (0, ~value & mask)):
+                for polarity, signal in ((1, value), (0, ~value & space["mask"])):
                     if kind == "and":
                         if on & ~signal & care:
                             continue
@@ -183,7 +206,7 @@ def main():
             if not chosen:
                 continue
             if left:
-                rest_care = care & combined if kind == "and" else care & ~combined & mask
+                rest_care = care & combined if kind == "and" else care & ~combined & space["mask"]
                 rest = decompose(on, rest_care, depth - 1, scope)
                 if rest is None:
                     continue
@@ -205,7 +228,79 @@ def main():
             result = result & value if expression[0] == "and" else result | value
         return result
 
-    check_base = check_patched = None
+    # Random states of further seeds: a decomposition found on one set of
+    # states must hold on the next set, which it has not seen.
+    checks = {}
+
+    def state_set(seed):
+        if seed not in checks:
+            checks[seed] = (netlist_sim.Simulation(base.netlist, library, 8192, seed=seed, held=held),
+                            netlist_sim.Simulation(patched.netlist, library, 8192, seed=seed, held=held))
+        return checks[seed]
+
+    def signature(net, seed):
+        check_base_set, check_patched_set = state_set(seed)
+        if net.startswith("new:"):
+            return check_patched_set.registers[net[4:]]
+        return check_base_set.values[net]
+
+    def holds(expression, name, seed):
+        check_base_set, check_patched_set = state_set(seed)
+        full = (1 << 8192) - 1
+        check_pins = check_patched_set.netlist.instances[name][1]
+        check_on = check_patched_set.values.get(check_pins["D"], 0)
+        check_care = check_patched_set.clock_enable(check_pins["CLK"])
+        found = evaluate(expression, lambda net: signature(net, seed), full)
+        return found & check_care == check_on & check_care
+
+    def try_decompose(name, scope, on, care):
+        space["mask"] = mask
+        expression = decompose(on, care, 3, scope)
+        if expression is not None and size(expression) <= 6 and holds(expression, name, 2):
+            return expression
+        # Further sets of states joined to the first, one at a time, until
+        # the result holds on the next set or three sets have been joined
+        joined_scope, joined_on, joined_care, shift = scope, on, care, args.width
+        for seed in (2, 3, 4):
+            seed_base, seed_patched = state_set(seed)
+            seed_pins = seed_patched.netlist.instances[name][1]
+            joined_scope = [(net, value | (signature(net, seed) << shift)) for net, value in joined_scope]
+            joined_on |= seed_patched.values.get(seed_pins["D"], 0) << shift
+            joined_care |= seed_patched.clock_enable(seed_pins["CLK"]) << shift
+            shift += 8192
+            space["mask"] = (1 << shift) - 1
+            expression = decompose(joined_on, joined_care, 3, joined_scope)
+            space["mask"] = mask
+            if expression is not None and size(expression) <= 6 and holds(expression, name, seed + 1):
+                return expression
+        return None
+
+    # With the base's placement, taps are first sought among the nets driven
+    # within the target's unit (its cells' extent and a margin), so that no
+    # patch wire crosses the block; the whole block is the fallback.
+    # A unit's extent is the middle 90% of its cells in x and in y, since
+    # a few of its cells sit far out, beside the ports or other units.
+    places = read_def_places(args.def_path) if args.def_path else {}
+    unit_points = {}
+    for instance, (x, y) in places.items():
+        if "." in instance:
+            unit_points.setdefault(instance.rsplit(".", 1)[0], []).append((x, y))
+    unit_boxes = {}
+    for unit, points in unit_points.items():
+        xs, ys = sorted(p[0] for p in points), sorted(p[1] for p in points)
+        low, high = len(points) // 20, len(points) - 1 - len(points) // 20
+        unit_boxes[unit] = [xs[low], ys[low], xs[high], ys[high]]
+
+    def local(net, box):
+        if net.startswith("new:"):
+            return True
+        driver = base.driver.get(net)
+        if driver is None or driver[0] not in places:
+            return False
+        x, y = places[driver[0]]
+        return (box[0] - args.local_margin <= x <= box[2] + args.local_margin
+                and box[1] - args.local_margin <= y <= box[3] + args.local_margin)
+
     decomposed = {}
     for name in changed + added:
         pins = patched.netlist.instances[name][1]
@@ -217,22 +312,13 @@ def main():
         scope = [(net, value) for net, value in candidates if base_support.get(net, -1) & ~allowed == 0]
         scope.sort(key=lambda item: (base_support[item[0]].bit_count(), len(item[0])))
         on, care = patched.values.get(pins["D"], 0), patched.clock_enable(pins["CLK"])
-        expression = decompose(on, care, 3, scope)
-        if expression is None or size(expression) > 6:
-            continue
-        if check_base is None:
-            check_base = netlist_sim.Simulation(base.netlist, library, 8192, seed=2, held=held)
-            check_patched = netlist_sim.Simulation(patched.netlist, library, 8192, seed=2, held=held)
-        full = (1 << 8192) - 1
-
-        def lookup(net):
-            if net.startswith("new:"):
-                return check_patched.registers[net[4:]]
-            return check_base.values[net]
-        check_pins = check_patched.netlist.instances[name][1]
-        check_on = check_patched.values.get(check_pins["D"], 0)
-        check_care = check_patched.clock_enable(check_pins["CLK"])
-        if evaluate(expression, lookup, full) & check_care == check_on & check_care:
+        expression = None
+        box = unit_boxes.get(netlist_sim.register_base(name).rsplit(".", 1)[0]) if "." in name else None
+        if box:
+            expression = try_decompose(name, [item for item in scope if local(item[0], box)], on, care)
+        if expression is None:
+            expression = try_decompose(name, scope, on, care)
+        if expression is not None:
             decomposed[name] = expression
 
     # Cones of the new and changed registers, cut where a net of the base

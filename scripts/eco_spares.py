@@ -37,6 +37,18 @@ FUNCTIONS = {
 }
 STAGE_PS = 100.0
 WIRE_PS_PER_UM = 2.2
+# Of nets with the same function, one whose worst path keeps less than
+# SLACK_GUARD_PS of slack under the patch's load costs SHORT_WEIGHT ps for
+# each ps it lacks. The guard leaves room for the Vt ECO's margin of 30 ps
+# on paths through a tap, whose cells that ECO may still swap.
+SLACK_GUARD_PS = 80.0
+SHORT_WEIGHT = 10.0
+# Rough delay that a load adds behind a drive-1 cell (cautious: a tap on an
+# INVx1 lost 140 ps to a patch on trial), and the load of a
+# patch wire and of a spare's input
+PS_PER_FF_X1 = 15.0
+WIRE_FF_PER_UM = 0.2
+PIN_FF = 0.6
 
 
 def fail(message):
@@ -123,6 +135,167 @@ def order_by_arrival(expression, arrival):
     return emit(tree)[0]
 
 
+# Rough delays in ps of the spare gates at the slow corner under a light
+# load, by which the AND/OR mapper below compares its choices
+GATE_PS = {"INV": 18.0, "NAND2": 25.0, "NOR2": 35.0, "AOI21": 40.0, "OAI21": 38.0}
+
+
+def parse_and_or(expression):
+    """Parses an expression of names, ~, &, | and brackets into nested
+    tuples: a name, ("~", [x]), ("&", [...]) or ("|", [...]). Returns None
+    for any other form."""
+    tokens = re.findall(r"\w+|[~&|()]|\S", expression)
+    position = 0
+
+    def parse_or():
+        nonlocal position
+        items = [parse_and()]
+        while position < len(tokens) and tokens[position] == "|":
+            position += 1
+            items.append(parse_and())
+        return items[0] if len(items) == 1 else ("|", items)
+
+    def parse_and():
+        nonlocal position
+        items = [parse_unary()]
+        while position < len(tokens) and tokens[position] == "&":
+            position += 1
+            items.append(parse_unary())
+        return items[0] if len(items) == 1 else ("&", items)
+
+    def parse_unary():
+        nonlocal position
+        token = tokens[position]
+        position += 1
+        if token == "~":
+            return ("~", [parse_unary()])
+        if token == "(":
+            inner = parse_or()
+            if tokens[position] != ")":
+                raise ValueError("unbalanced")
+            position += 1
+            return inner
+        if not re.fullmatch(r"\w+", token):
+            raise ValueError("unexpected " + token)
+        return token
+
+    try:
+        tree = parse_or()
+    except (ValueError, IndexError):
+        return None
+    return tree if position == len(tokens) else None
+
+
+def map_and_or(tree, output, arrival_ps, kinds):
+    """Maps an AND/OR tree onto NAND2, NOR2, AOI21, OAI21 and INV for the
+    least arrival at the output, each input at its own arrival in ps. Each
+    AND and OR is first made binary by joining its two earliest operands,
+    so that the latest operand meets the last gate; each node is then built
+    in the polarity that its parent needs, trying every gate that fits."""
+    allowed = {"INV": "inv", "NAND2": "nand", "NOR2": "nor", "AOI21": "aoi", "OAI21": "oai"}
+    usable = {gate for gate, kind in allowed.items() if kind in kinds}
+    if not {"INV", "NAND2", "NOR2"} <= usable:
+        return None
+
+    # Binary nodes: ("leaf", name, polarity) or (op, left, right)
+    def binary(node):
+        if isinstance(node, str):
+            return ("leaf", node, 1), arrival_ps(node)
+        operator, items = node
+        if operator == "~":
+            inner, time = binary(items[0])
+            if inner[0] == "leaf":
+                return ("leaf", inner[1], 1 - inner[2]), time
+            # De Morgan: push the complement into the operands
+            flipped = "|" if inner[0] == "&" else "&"
+            return binary((flipped, [("~", [unbinary(inner[1])]), ("~", [unbinary(inner[2])])]))
+        parts = sorted((binary(item) for item in items), key=lambda part: part[1])
+        while len(parts) > 1:
+            (first, first_time), (second, second_time) = parts[0], parts[1]
+            joined = ((operator, first, second), max(first_time, second_time) + 30.0)
+            parts = sorted(parts[2:] + [joined], key=lambda part: part[1])
+        return parts[0]
+
+    def unbinary(node):
+        if node[0] == "leaf":
+            return node[1] if node[2] else ("~", [node[1]])
+        return (node[0], [unbinary(node[1]), unbinary(node[2])])
+
+    root, _ = binary(tree)
+    memo = {}
+
+    # best(node, polarity) gives (arrival, recipe); a recipe is a leaf name
+    # or (gate, [input recipes])
+    def best(node, polarity, allow_inverter=True):
+        key = (id(node), polarity, allow_inverter)
+        if key in memo:
+            return memo[key]
+        options = []
+        if node[0] == "leaf":
+            time = arrival_ps(node[1])
+            if node[2] == polarity:
+                options.append((time, node[1]))
+            else:
+                options.append((time + GATE_PS["INV"], ("INV", [node[1]])))
+        else:
+            operator, left, right = node
+
+            def gate(name, inputs):
+                if name not in usable:
+                    return
+                built = [best(n, p) for n, p in inputs]
+                options.append((max(t for t, _ in built) + GATE_PS[name], (name, [r for _, r in built])))
+
+            for first, second in ((left, right), (right, left)):
+                if operator == "&" and polarity == 0:
+                    gate("NAND2", [(first, 1), (second, 1)])
+                    if first[0] == "|":
+                        gate("OAI21", [(first[1], 1), (first[2], 1), (second, 1)])
+                if operator == "&" and polarity == 1:
+                    gate("NOR2", [(first, 0), (second, 0)])
+                    if first[0] == "|":
+                        gate("AOI21", [(first[1], 0), (first[2], 0), (second, 0)])
+                if operator == "|" and polarity == 0:
+                    gate("NOR2", [(first, 1), (second, 1)])
+                    if first[0] == "&":
+                        gate("AOI21", [(first[1], 1), (first[2], 1), (second, 1)])
+                if operator == "|" and polarity == 1:
+                    gate("NAND2", [(first, 0), (second, 0)])
+                    if first[0] == "&":
+                        gate("OAI21", [(first[1], 0), (first[2], 0), (second, 0)])
+            if allow_inverter:
+                time, recipe = best(node, 1 - polarity, False)
+                options.append((time + GATE_PS["INV"], ("INV", [recipe])))
+        memo[key] = min(options, key=lambda option: option[0])
+        return memo[key]
+
+    time, recipe = best(root, 1)
+    pins_of = {"INV": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"],
+               "AOI21": ["A1", "A2", "B"], "OAI21": ["A1", "A2", "B"]}
+    gates = []
+    counter = [0]
+
+    def emit(recipe, name=None):
+        if isinstance(recipe, str):
+            if name is None:
+                return recipe
+            # the output is an input itself: a buffer carries it
+            gates.append(("BUF", {"A": recipe, "Y": name}))
+            return name
+        gate, inputs = recipe
+        signals = [emit(item) for item in inputs]
+        if name is None:
+            counter[0] += 1
+            name = "%s_new_n%d" % (output, counter[0])
+        pins = dict(zip(pins_of[gate], signals))
+        pins["Y"] = name
+        gates.append((gate, pins))
+        return name
+
+    emit(recipe, output)
+    return gates, time
+
+
 def map_logic(logic_path, work, kinds, arrival, output):
     """Maps one output of the patch onto the spare types with ABC, each input
     arriving at its own time, so that late taps meet the last gates of a
@@ -131,6 +304,19 @@ def map_logic(logic_path, work, kinds, arrival, output):
     text = open(logic_path).read()
     body = text[text.index(");") + 2:]
     ports = re.findall(r"input\s+(\w+);", body)
+    for line in body.splitlines():
+        match = re.match(r"\s*assign\s+%s\s*=\s*(.*);\s*$" % re.escape(output), line)
+        if not match:
+            continue
+        tree = parse_and_or(match.group(1))
+        if tree is None or isinstance(tree, str) or not set(re.findall(r"\w+", match.group(1))) <= set(ports):
+            break
+        mapped = map_and_or(tree, output, lambda name: arrival(name) * STAGE_PS, kinds)
+        if mapped is None:
+            break
+        gates, time = mapped
+        stats = "mapping : i/o = %d/ 1 gates = %d arrival = %.1f ps (AND/OR by arrival)" % (len(ports), len(gates), time)
+        return gates, ports, [output], stats
     single = os.path.join(work, "logic_%s.v" % output)
     lines = []
     ordered_any = False
@@ -217,6 +403,8 @@ def main():
                         help="distance in um beyond which a pick is reported")
     parser.add_argument("--buffer-step", type=float, default=45.0,
                         help="longest patch wire in um before a spare buffer is put in")
+    parser.add_argument("--prefer-taps",
+                        help="taps of an earlier trial, taken first where a tap has equal nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -235,13 +423,20 @@ def main():
         for pin, net in pins.items():
             if pin in ("Y", "QN", "Q", "CON", "SN", "H", "L"):
                 driver_of[net] = name
+    preferred = set()
+    if args.prefer_taps:
+        preferred = set(open(args.prefer_taps).read().split())
+        if not preferred:
+            fail("no taps in %s" % args.prefer_taps)
     arrivals = {}
+    slacks = {}
     if args.slacks:
         for line in open(args.slacks):
             words = line.split()
             if len(words) != 3:
                 fail("unparsed slack line: " + line.strip())
             arrivals[words[0]] = float(words[2])
+            slacks[words[0]] = float(words[1])
 
     # Free spares by type
     free = {kind: [] for kind in mix}
@@ -279,6 +474,29 @@ def main():
         if not points:
             return None
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # A tap joins its net wherever the net comes nearest: at its driver or
+    # at any of its loads, since the router rebuilds the whole net.
+    net_pins = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            net_pins.setdefault(net, []).append(name)
+
+    def nearest_place(net, point):
+        if point is None:
+            return driver_place(net)
+        places = [components[name][1:] for name in net_pins.get(net, []) if name in components]
+        if not places:
+            return driver_place(net)
+        return min(places, key=lambda place: math.hypot(place[0] - point[0], place[1] - point[1]))
+
+    def drive(net):
+        """Drive strength of a net's driver, from its cell name (INVx3 gives 3)."""
+        driver = driver_of.get(net)
+        if driver is None or driver not in netlist.instances:
+            return 1.0
+        found = re.match(r"[A-Za-z0-9]*?x(\d+)", netlist.instances[driver][0])
+        return float(found.group(1)) if found else 1.0
 
     def driver_place(net):
         driver = driver_of.get(net)
@@ -321,19 +539,46 @@ def main():
         target["anchor"] = anchor
         for port in inputs:
             anchors.setdefault(port, []).append(anchor)
+
+    # A base signal that several targets read gets a tap of its own for
+    # each target, chosen from its equal nets near that target's unit, so
+    # that no single net carries the loads of units far apart.
+    own_port = {}
+    shared = {port for port, points in anchors.items()
+              if len(points) > 1 and "net" in match["inputs"][port]}
+    for number, target in enumerate(match["targets"]):
+        for port in target_inputs[target["output"]]:
+            if port not in shared:
+                continue
+            copy = "%s__t%d" % (port, number)
+            match["inputs"][copy] = dict(match["inputs"][port])
+            anchors[copy] = [target["anchor"]]
+            own_port[(target["output"], port)] = copy
+    for port in shared:
+        del match["inputs"][port]
+        del anchors[port]
+    port_anchor = {}
     for port, points in anchors.items():
         info = match["inputs"][port]
         anchor = centroid(points)
+        port_anchor[port] = anchor
         if "net" not in info:
             continue
         options = []
         for net in info.get("alternatives", [info["net"]]):
-            place = driver_place(net)
+            place = nearest_place(net, anchor)
             if place:
                 distance = math.hypot(place[0] - anchor[0], place[1] - anchor[1])
-                options.append((arrivals.get(net, 0.0) + WIRE_PS_PER_UM * distance, net))
+                # A tap loads its net and slows every path through it, the
+                # more the weaker its driver. Of equal nets, one whose slack
+                # after that load falls below the guard is taken last.
+                loading = PS_PER_FF_X1 * (WIRE_FF_PER_UM * distance + PIN_FF * len(points)) / drive(net)
+                short = max(0.0, SLACK_GUARD_PS - (slacks.get(net, 1e9) - loading))
+                cost = arrivals.get(net, 0.0) + WIRE_PS_PER_UM * distance + SHORT_WEIGHT * short
+                # the taps of an earlier trial, whose cones were kept, come first
+                options.append((net not in preferred, cost, net))
         if options:
-            info["net"] = min(options)[1]
+            info["net"] = min(options)[-1]
 
     # Mapping, with each tap arriving by its slack
     def arrival(port):
@@ -344,8 +589,13 @@ def main():
 
     gates, stats = [], ""
     for target in match["targets"]:
-        mapped, _, _, target_stats = map_logic(os.path.join(args.match, "eco_logic.v"), args.out,
-                                               set(mix), arrival, target["output"])
+        output = target["output"]
+        mapped, _, _, target_stats = map_logic(
+            os.path.join(args.match, "eco_logic.v"), args.out, set(mix),
+            lambda port: arrival(own_port.get((output, port), port)), output)
+        for name, pins in mapped:
+            for pin, signal in pins.items():
+                pins[pin] = own_port.get((output, signal), signal)
         gates += mapped
         stats += "%s: %s\n" % (target["output"], " ".join(target_stats.split()[3:]))
     for name, pins in gates:
@@ -359,7 +609,7 @@ def main():
     fixed = {}
     for port, info in match["inputs"].items():
         if "net" in info:
-            fixed[port] = driver_place(info["net"])
+            fixed[port] = nearest_place(info["net"], port_anchor.get(port))
     movable = {}
     for target in match["targets"]:
         if target["kind"] == "changed":
@@ -439,12 +689,12 @@ def main():
                 fail("output %s has no gate" % signal)
         return "eco_%s" % signal
 
-    def signal_spot(signal):
+    def signal_spot(signal, toward=None):
         if signal in driver_gate:
             return gate_spot[driver_gate[signal]]
         info = match["inputs"].get(signal, {})
         if "net" in info:
-            return driver_place(info["net"])
+            return nearest_place(info["net"], toward)
         if "register" in info:
             return spare_spot[flop_of[info["register"]]]
         return None
@@ -525,7 +775,7 @@ def main():
         by_signal.setdefault(signal, []).append((instance, pin, spot))
     for signal, sinks in by_signal.items():
         net = signal_net(signal)
-        start = signal_spot(signal)
+        start = signal_spot(signal, centroid([sink[2] for sink in sinks]))
         far = [sink for sink in sinks if start is not None and
                math.hypot(sink[2][0] - start[0], sink[2][1] - start[1]) > args.buffer_step]
         near = [sink for sink in sinks if sink not in far]

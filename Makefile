@@ -199,20 +199,23 @@ ci-eco-function: eco-sources
 	signoff run signoff/$(DESIGN)_meco.toml --only lock,design,bench \
 	    -j 6 --out build/signoff/ci_eco_function
 
-# The picture shows the database that is handed off, after the ECO.
-PICTURE_DEF ?= build/$(DESIGN)_vt/results/6_final.def
+# The pictures show the database that is handed off, after the metal-only
+# ECO: by unit, and with the spare cells and those that the patch used.
+PICTURE_DEF ?= $(BUILD)_meco/results/6_final.def
 
 picture: $(PICTURE_DEF)
 	python3 scripts/layout_picture.py $(PICTURE_DEF) doc/images/layout_units.png
+	python3 scripts/layout_picture.py $(PICTURE_DEF) doc/images/layout_spares.png \
+	    $(BUILD)_meco/patch/eco_spares.json
 
 # ------------------------------------------------------------
 # Vt-recovery ECO
 # ------------------------------------------------------------
 # The ECO reads the routed block by path and never rebuilds it, so a new
 # layout of the block starts the ECO again.
-VT_BUILD   := build/$(DESIGN)_vt
+VT_BUILD   := $(BUILD)_vt
 VT_RESULTS := $(VT_BUILD)/results
-TRIAL_BUILD := build/$(DESIGN)_trial
+TRIAL_BUILD := $(BUILD)_trial
 VT_REPORTS := $(VT_BUILD)/reports
 VT_LOGS    := $(VT_BUILD)/logs
 VT_THREADS := 4
@@ -229,11 +232,13 @@ eco: $(VT_RESULTS)/6_final.gds $(VT_REPORTS)/before/check_targets.rpt $(VT_REPOR
 	@cat $(VT_REPORTS)/eco_vt.rpt $(VT_REPORTS)/before/check_targets.rpt $(VT_REPORTS)/after/check_targets.rpt
 
 # The cells behind the nets that the metal-only patch taps on its trial
-# stay as they are, so that the patch keeps the slack it needs.
+# stay as they are, and the loads that the patch adds to those nets are on
+# while cells are swapped, so that the patch keeps the slack it needs.
 $(VT_RESULTS)/6_final.def: $(RESULTS)/5_2_route.odb $(RESULTS)/6_final.spef flow/eco_vt.tcl \
         flow/reports.tcl flow/plan.tcl $(FLOW_SETTINGS) $(FLOW_MODES) $(TRIAL_BUILD)/patch/eco_taps.txt
 	$(call run_vt_stage,6_1_eco_vt,FLOW_ECO_SOURCE=$(RESULTS) FLOW_RESULTS=$(VT_RESULTS) \
 	    FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(VT_THREADS) FLOW_ECO_KEEP=$(TRIAL_BUILD)/patch/eco_taps.txt \
+	    FLOW_ECO_LOADS=$(TRIAL_BUILD)/patch/eco_tap_loads.txt \
 	    $(PNR) $(PNR_FLAGS) flow/eco_vt.tcl)
 
 $(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/6_final.def scripts/def_to_gds.py
@@ -260,7 +265,7 @@ include eco/eco.mk
 # and built from its spare cells and wires alone. The trial runs on the
 # block before its Vt ECO, and its taps are kept by that ECO; the patch
 # proper runs on the block after it.
-MECO_BUILD    := build/$(DESIGN)_meco
+MECO_BUILD    := $(BUILD)_meco
 MECO_RESULTS  := $(MECO_BUILD)/results
 MECO_REPORTS  := $(MECO_BUILD)/reports
 MECO_THREADS  := 4
@@ -268,12 +273,15 @@ SPARE_MIX     = $(shell printf 'source $(FLOW_SETTINGS)\nset mix {}\nforeach {ty
 SPARE_PREFIX  = $(shell printf 'source $(FLOW_SETTINGS)\nputs $$spare_prefix\n' | tclsh)
 
 # $(1) build folder, $(2) database to patch, $(3) folder of its netlist,
-# DEF and SPEF
+# DEF and SPEF, $(4) a trial's build folder whose patch is applied as it
+# is. The Vt ECO changes no name, place or connection and keeps the cells
+# behind the trial's taps, so the patch proper takes the trial's spares and
+# wires, once its logic is seen to be the trial's.
 define metal_eco_rules
 $(1)/patch/eco_match.json: $(3)/6_final.def $(ECO_SYNTH)/salema_pimc.v scripts/eco_match.py scripts/netlist_sim.py
 	@mkdir -p $(1)/patch $(1)/logs
 	@echo "== eco match $(1)"
-	@python3 scripts/eco_match.py $(3)/6_final.v $(ECO_SYNTH)/salema_pimc.v --out $(1)/patch \
+	@python3 scripts/eco_match.py $(3)/6_final.v $(ECO_SYNTH)/salema_pimc.v --def $(3)/6_final.def --out $(1)/patch \
 	    > $(1)/logs/eco_match.log 2>&1 || (tail -n 30 $(1)/logs/eco_match.log; exit 1)
 
 $(1)/patch/eco_slacks.tsv: $(1)/patch/eco_match.json flow/eco_slacks.tcl
@@ -283,11 +291,20 @@ $(1)/patch/eco_slacks.tsv: $(1)/patch/eco_match.json flow/eco_slacks.tcl
 	    $(PNR) $(PNR_FLAGS) flow/eco_slacks.tcl > $(1)/logs/eco_slacks.log 2>&1 \
 	    || (tail -n 30 $(1)/logs/eco_slacks.log; exit 1)
 
-$(1)/patch/eco_patch.tcl $(1)/patch/eco_taps.txt &: $(1)/patch/eco_slacks.tsv scripts/eco_spares.py
-	@echo "== eco spares $(1)"
-	@python3 scripts/eco_spares.py $(1)/patch --def $(3)/6_final.def --netlist $(3)/6_final.v \
-	    --slacks $(1)/patch/eco_slacks.tsv --mix $$(SPARE_MIX) --prefix $$(SPARE_PREFIX)_ --out $(1)/patch \
-	    > $(1)/logs/eco_spares.log 2>&1 || (tail -n 30 $(1)/logs/eco_spares.log; exit 1)
+$(1)/patch/eco_patch.tcl $(1)/patch/eco_taps.txt $(1)/patch/eco_tap_loads.txt &: $(1)/patch/eco_match.json scripts/eco_spares.py \
+        $(if $(4),$(4)/patch/eco_patch.tcl,$(1)/patch/eco_slacks.tsv)
+	@if [ -n "$(4)" ]; then \
+	    echo "== eco patch $(1), as on $(4)"; \
+	    cmp -s $(1)/patch/eco_logic.v $(4)/patch/eco_logic.v \
+	        || { echo "FAIL the patch logic differs from that of $(4)"; exit 1; }; \
+	    cp $(4)/patch/eco_patch.tcl $(4)/patch/eco_taps.txt $(4)/patch/eco_tap_loads.txt $(4)/patch/eco_spares.json \
+	        $(4)/patch/eco_spares.rpt $(1)/patch/; \
+	else \
+	    echo "== eco spares $(1)"; \
+	    python3 scripts/eco_spares.py $(1)/patch --def $(3)/6_final.def --netlist $(3)/6_final.v \
+	        --slacks $(1)/patch/eco_slacks.tsv --mix $$(SPARE_MIX) --prefix $$(SPARE_PREFIX)_ --out $(1)/patch \
+	        > $(1)/logs/eco_spares.log 2>&1 || { tail -n 30 $(1)/logs/eco_spares.log; exit 1; }; \
+	fi
 
 $(1)/results/6_final.def: $(1)/patch/eco_patch.tcl flow/eco_metal.tcl $(FLOW_MODES)
 	@mkdir -p $(1)/results $(1)/reports
@@ -307,7 +324,7 @@ $(1)/reports/eco_verify.rpt: $(1)/results/6_final.def scripts/eco_match.py
 endef
 
 $(eval $(call metal_eco_rules,$(TRIAL_BUILD),$(RESULTS)/5_2_route.odb,$(RESULTS)))
-$(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESULTS)))
+$(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESULTS),$(TRIAL_BUILD)))
 
 .PHONY: eco-trial meco eco-faults
 
@@ -360,11 +377,11 @@ $(MECO_REPORTS)/wire_diff.rpt: $(MECO_RESULTS)/6_final.def scripts/def_wire_diff
 # ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
-# Views of the routed block after the Vt-recovery ECO, or of any routed
+# Views of the routed block after the metal-only ECO, or of any routed
 # database given by VIEWS_ODB, VIEWS_DEF and VIEWS_GDS. Each timing corner
 # is written in a session of its own. VIEWS_SPEF, when given, replaces the
 # extraction in every corner's session.
-VIEWS_FROM    ?= build/$(DESIGN)_vt/results
+VIEWS_FROM    ?= build/$(DESIGN)_meco/results
 VIEWS_ODB     ?= $(firstword $(wildcard $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/5_2_route.odb) $(VIEWS_FROM)/6_final.odb)
 VIEWS_DEF     ?= $(VIEWS_FROM)/6_final.def
 VIEWS_GDS     ?= $(VIEWS_FROM)/6_final.gds

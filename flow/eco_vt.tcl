@@ -81,6 +81,36 @@ proc figure_faults {figures reference {tolerance 0.0}} {
     return $faults
 }
 
+# The loads that the metal-only patch adds to the nets it taps, as its trial
+# estimated them, are on while cells are swapped, so that the paths through
+# the taps keep the margin under the patch; the results are timed without
+# them. FLOW_ECO_LOADS names a file of net and load in fF, one a line.
+set patch_loads {}
+if {[info exists ::env(FLOW_ECO_LOADS)] && $::env(FLOW_ECO_LOADS) ne ""} {
+    foreach line [split [string trim [read [open $::env(FLOW_ECO_LOADS)]]] "\n"] {
+        lassign [split $line "\t"] name load
+        set nets [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $nets] != 1 || ![string is double -strict $load]} {
+            error "patch load line '$line': no single net of the block, or no load"
+        }
+        dict set patch_loads $name [list $nets $load]
+    }
+}
+proc patch_loads {on} {
+    foreach sdc $::env(FLOW_MODES) {
+        set_mode [file rootname [file tail $sdc]]
+        dict for {name entry} $::patch_loads {
+            lassign $entry nets load
+            set_load [expr {$on ? $load : 0.0}] $nets
+        }
+    }
+    set_mode [file rootname [file tail [lindex $::env(FLOW_MODES) 0]]]
+}
+if {[dict size $patch_loads]} {
+    patch_loads 1
+    puts "[dict size $patch_loads] tapped nets carry the patch's loads while cells are swapped"
+}
+
 set before [scene_figures]
 report_timing_summary $reports/eco_vt_timing_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_vt_limits_before.rpt
@@ -353,6 +383,9 @@ set swapped_figures [scene_figures]
 set faults [figure_faults $swapped_figures $before]
 if {[llength $faults]} {
     error "swap left faults: [join $faults {; }]"
+}
+if {[dict size $patch_loads]} {
+    patch_loads 0
 }
 
 # A test case may damage the design here; the checks on the new extraction

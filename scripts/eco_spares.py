@@ -770,6 +770,7 @@ def main():
     # The loads of a signal that lie far from its driver share one chain of
     # spare buffers, laid towards their centre.
     buffers = []
+    tap_points = {}
     by_signal = {}
     for instance, pin, signal, spot in loads:
         by_signal.setdefault(signal, []).append((instance, pin, spot))
@@ -781,6 +782,8 @@ def main():
         near = [sink for sink in sinks if sink not in far]
         for instance, pin, spot in near:
             tcl.append("eco_connect %s %s %s" % (tcl_word(instance), pin, tcl_word(net)))
+            if signal in match["inputs"] and "net" in match["inputs"][signal]:
+                tap_points.setdefault(net, []).append(spot)
         if not far:
             continue
         end = centroid([sink[2] for sink in far])
@@ -793,6 +796,8 @@ def main():
             new_net = "eco_buffer_%d" % len(buffers)
             tcl.append("eco_connect %s A %s" % (tcl_word(name), tcl_word(net)))
             tcl.append("eco_connect %s Y %s" % (tcl_word(name), tcl_word(new_net)))
+            if stage == 1 and signal in match["inputs"] and "net" in match["inputs"][signal]:
+                tap_points.setdefault(net, []).append((sx, sy))
             buffers.append((name, distance))
             net = new_net
         for instance, pin, spot in far:
@@ -829,6 +834,24 @@ def main():
     open(os.path.join(args.out, "eco_spares.rpt"), "w").write("\n".join(lines) + "\n")
     taps = sorted({info["net"] for port, info in match["inputs"].items() if "net" in info})
     open(os.path.join(args.out, "eco_taps.txt"), "w").write("\n".join(taps) + "\n")
+
+    # The load that the patch adds to each tapped net, in fF: each new pin
+    # joins the nearest pin of the net or of the pins joined before it,
+    # with the wire counted half as long again for the router's detours.
+    # The Vt ECO times the block with these loads on, so that it leaves the
+    # paths through the taps the slack they need under the patch.
+    load_lines = []
+    for net in sorted(tap_points):
+        points = [components[name][1:] for name in net_pins.get(net, []) if name in components]
+        if not points:
+            fail("tapped net %s has no placed pin" % net)
+        length = 0.0
+        for spot in sorted(tap_points[net], key=lambda p: min(math.hypot(p[0] - q[0], p[1] - q[1]) for q in points)):
+            length += min(math.hypot(spot[0] - q[0], spot[1] - q[1]) for q in points)
+            points.append(spot)
+        load = 1.5 * WIRE_FF_PER_UM * length + PIN_FF * len(tap_points[net])
+        load_lines.append("%s\t%.2f" % (net, load))
+    open(os.path.join(args.out, "eco_tap_loads.txt"), "w").write("\n".join(load_lines) + "\n")
     for target in match["targets"]:
         target.pop("anchor", None)
     json.dump({"flops": flop_of, "gates": [p[2] for p in picks], "buffers": [b[0] for b in buffers],

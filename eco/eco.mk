@@ -48,3 +48,14 @@ $(ECO_SYNTH)/salema_pimc.v: $(ECO_STAMP) eco/design.json $(SYNTH_SCRIPT) constra
 	@FLOW_SETTINGS=flow/settings.tcl SYNTH_DIR=$(ECO_SYNTH) SYNTH_FILE_LIST=$(ECO_SYNTH)/files.txt \
 	    SYNTH_SDC=constraints/func.sdc $(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) > $(ECO_LOGS)/1_synth.log 2>&1 \
 	    || (tail -n 40 $(ECO_LOGS)/1_synth.log; exit 1)
+
+# ------------------------------------------------------------
+# Reset simulation of the patched copy
+# ------------------------------------------------------------
+# The same four-state run as the base's, on the patched RTL: the copy gets
+# the base's file list, whose paths it keeps.
+.PHONY: eco-reset-sim
+
+eco-reset-sim: $(ECO_STAMP)
+	cp design.json $(ECO_SRC)/design.json
+	bash $(RESET_SIM) $(ECO_SRC) build/reset_sim_eco

@@ -2,6 +2,11 @@
 # ============================================================
 # layout_picture.py  Placed cells coloured by unit, as PNG
 # ============================================================
+# With the metal-only ECO's eco_spares.json as a third argument, the cells
+# are drawn dim, every spare cell as a small cyan square, and the spares
+# that the patch used (the new flops under their RTL names) as larger
+# magenta squares.
+import json
 import re
 import struct
 import sys
@@ -36,7 +41,21 @@ def colour_of(name):
     return OTHER
 
 
-def main(def_path, png_path, width_px=1200):
+SPARE = (60, 220, 240)
+USED = (255, 40, 220)
+
+
+def dim(colour):
+    return tuple(v // 3 for v in colour)
+
+
+def main(def_path, png_path, marks_path=None, width_px=1200):
+    used = set()
+    if marks_path:
+        marks = json.load(open(marks_path))
+        used = set(marks["gates"]) | set(marks["buffers"]) | set(marks["flops"])
+        if not used:
+            sys.exit("layout_picture: no used spares in %s" % marks_path)
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -45,6 +64,7 @@ def main(def_path, png_path, width_px=1200):
     image = [[BACKGROUND] * width_px for _ in range(height_px)]
 
     components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    spares = []
     pattern = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.S)
     for match in pattern.finditer(components):
         name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
@@ -60,7 +80,19 @@ def main(def_path, png_path, width_px=1200):
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         if 0 <= row < height_px and 0 <= column < width_px:
-            image[row][column] = colour_of(name)
+            image[row][column] = dim(colour_of(name)) if marks_path else colour_of(name)
+        plain = name.replace("\\", "")
+        if marks_path and (plain.startswith("spare_") or plain in used):
+            spares.append((row, column, plain in used))
+
+    for row, column, taken in spares:
+        half = 2 if taken else 1
+        for r in range(max(0, row - half), min(height_px, row + half + 1)):
+            for c in range(max(0, column - half), min(width_px, column + half + 1)):
+                image[r][c] = USED if taken else SPARE
+    found = sum(1 for _, _, taken in spares if taken)
+    if marks_path and found != len(used):
+        sys.exit("layout_picture: %d of %d used spares found in %s" % (found, len(used), def_path))
 
     raw = b"".join(b"\x00" + bytes(v for pixel in line for v in pixel) for line in image)
 
@@ -77,4 +109,4 @@ def main(def_path, png_path, width_px=1200):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])

@@ -104,10 +104,24 @@ if step eco make eco; then
     step eco-floorplan-check make check-floorplan CHECK_DB=$eco.odb REPORTS=build/salema_pimc_vt/reports/floorplan
     step eco-target-check make check-targets TARGETS_DEF=$eco.def REPORTS=build/salema_pimc_vt/reports/targets
     step eco-scan-shift make scan-sim NETLIST=$eco.v THREADS="$threads"
+    step signoff-eco signoff run signoff/salema_pimc_vt.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
+fi
+
+# ------------------------------------------------------------
+# Metal-only ECO (NLMS_SAT) and the hand-off views
+# ------------------------------------------------------------
+# The patch of the Vt-recovered block, its checks on the patched
+# database and copy, the views from it, and its sign-off
+meco=build/salema_pimc_meco/results/6_final
+if step meco make meco; then
+    step meco-floorplan-check make check-floorplan CHECK_DB=$meco.odb REPORTS=build/salema_pimc_meco/reports/floorplan
+    step meco-target-check make check-targets TARGETS_DEF=$meco.def REPORTS=build/salema_pimc_meco/reports/targets
+    step meco-scan-shift make scan-sim NETLIST=$meco.v THREADS="$threads"
+    step meco-reset-simulation make eco-reset-sim
     step views make views
     step views-check make check-views
     step views-check-faults make check-views-fault
-    step signoff-eco signoff run signoff/salema_pimc_vt.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
+    step signoff-meco signoff run signoff/salema_pimc_meco.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
 fi
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"

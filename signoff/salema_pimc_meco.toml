@@ -10,7 +10,9 @@ design = "eco/design.json"
 # ------------------------------------------------------------
 # The patch starts from the block after its Vt-recovery ECO and keeps
 # every cell in place. Its nets are routed on M1 to M7, so no wiring layer
-# is held as a whole.
+# is held as a whole. The 16 spare flops that become the new registers
+# take their RTL names, so the clock tree's sinks change names there
+# (DR-22).
 [files]
 synth = "build/eco/synth/salema_pimc.v"
 def   = "build/salema_pimc_meco/results/6_final.def"
@@ -20,7 +22,8 @@ gds   = "build/salema_pimc_meco/results/6_final.gds"
 start  = "build/salema_pimc_vt/results/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "ports"]
 layers = []
-reason = "metal-only ECO on the Vt-recovered block: spare cells take the new logic, and no cell is added, removed, moved or resized"
+except = ["spare_*_flop*", "g_cluster*.u_cluster.nlms_*", "u_regs.nlms_sat*"]
+reason = "metal-only ECO on the Vt-recovered block: spare cells take the new logic, and no cell is added, removed, moved or resized; the excepted names are the 16 spare flops that take the new registers' RTL names, same master, place and clock net"
 
 # ------------------------------------------------------------
 # Runs beyond the twelve of the design's bench

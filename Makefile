@@ -331,7 +331,8 @@ $(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESUL
 # The patch's own checks on damaged inputs: a patched netlist that lost a
 # register of the base, a patch that also moves a spare cell, and the
 # unpatched block offered as the patched one. Each must fail with its own
-# message.
+# message. The match's proofs must hold a true claim and refute a false
+# one with a counterexample.
 ECO_FAULTS := $(TRIAL_BUILD)/faults
 
 eco-faults: $(TRIAL_BUILD)/patch/eco_patch.tcl
@@ -356,6 +357,7 @@ eco-faults: $(TRIAL_BUILD)/patch/eco_patch.tcl
 	elif grep -q "added 16, changed 2" $(ECO_FAULTS)/verify.log; then \
 	    echo "unpatched fails as it must"; \
 	else echo "FAIL unpatched: no such failure"; tail -n 5 $(ECO_FAULTS)/verify.log; exit 1; fi
+	@python3 tests/cases/prove_fault.py $(ECO_SYNTH)/salema_pimc.v $(ECO_FAULTS)/proofs
 
 eco-trial: $(TRIAL_BUILD)/results/6_final.def $(TRIAL_BUILD)/reports/eco_verify.rpt
 	@cat $(TRIAL_BUILD)/reports/eco_metal.rpt

@@ -15,6 +15,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_sim  # noqa: E402
+import eco_prove  # noqa: E402
 
 
 def liberty_paths(lib_dir, corner="SS"):
@@ -29,6 +30,14 @@ def liberty_paths(lib_dir, corner="SS"):
     if missing or not paths:
         raise SystemExit("eco_match: FAIL missing Liberty: %s" % missing)
     return paths
+
+
+# Nets of equal signature that are offered to the proofs, for each tap
+PROVED_ALTERNATIVES = 40
+# Rounds of counterexamples for a register whose forms fail their proofs;
+# from the third on, early nets of the resynthesis may stand in a form
+ROUNDS = 16
+EARLY_LEVELS = 9
 
 
 def read_def_places(path):
@@ -147,7 +156,7 @@ def main():
     candidates = [(net, value) for value, nets in index.items() for net in nets]
     candidates += [("new:" + name, patched.registers[name]) for name in added]
 
-    space = {"mask": mask}
+    space = {"mask": mask, "picks": 3}
 
     def find_leaf(on, care, scope):
         for net, value in scope:
@@ -157,7 +166,8 @@ def main():
                 return ("leaf", net, 0)
         return None
 
-    def cover(on, care, kind, scope, picks=3):
+    def cover(on, care, kind, scope):
+        picks = space["picks"]
         off = ~on & care & space["mask"] if kind == "and" else on & care
         chosen, combined = [], space["mask"] if kind == "and" else 0
         while off and len(chosen) < picks:
@@ -242,6 +252,8 @@ def main():
         check_base_set, check_patched_set = state_set(seed)
         if net.startswith("new:"):
             return check_patched_set.registers[net[4:]]
+        if net.startswith("cut:"):
+            return check_patched_set.values.get(net[4:], 0)
         return check_base_set.values[net]
 
     def holds(expression, name, seed):
@@ -253,13 +265,14 @@ def main():
         found = evaluate(expression, lambda net: signature(net, seed), full)
         return found & check_care == check_on & check_care
 
-    def try_decompose(name, scope, on, care):
+    def candidate_forms(name, scope, on, care):
+        """AND/OR forms found on one set of states and holding on the next,
+        then on sets joined, up to three; each is proved afterwards."""
+        forms = []
         space["mask"] = mask
         expression = decompose(on, care, 3, scope)
         if expression is not None and size(expression) <= 6 and holds(expression, name, 2):
-            return expression
-        # Further sets of states joined to the first, one at a time, until
-        # the result holds on the next set or three sets have been joined
+            forms.append(expression)
         joined_scope, joined_on, joined_care, shift = scope, on, care, args.width
         for seed in (2, 3, 4):
             seed_base, seed_patched = state_set(seed)
@@ -271,9 +284,64 @@ def main():
             space["mask"] = (1 << shift) - 1
             expression = decompose(joined_on, joined_care, 3, joined_scope)
             space["mask"] = mask
-            if expression is not None and size(expression) <= 6 and holds(expression, name, seed + 1):
-                return expression
-        return None
+            if (expression is not None and size(expression) <= 6 and expression not in forms
+                    and holds(expression, name, seed + 1)):
+                forms.append(expression)
+        return forms
+
+    def form_verilog(expression, base_cones, patched_cones):
+        if expression[0] == "const":
+            return "1'b%d" % expression[1]
+        if expression[0] == "leaf":
+            net, polarity = expression[1], expression[2]
+            if net.startswith("new:"):
+                register = net[4:]
+                pins = patched.netlist.instances[register][1]
+                signal = patched_cones.build(pins.get("QN", pins.get("Q")))
+                signal = "~" + signal if "QN" in pins else signal
+            elif net.startswith("cut:"):
+                signal = patched_cones.build(net[4:])
+            else:
+                signal = base_cones.build(net)
+            return signal if polarity else "~" + signal
+        joiner = " & " if expression[0] == "and" else " | "
+        return "(" + joiner.join(form_verilog(e, base_cones, patched_cones) for e in expression[1]) + ")"
+
+    def form_cuts(expression):
+        if expression[0] == "leaf":
+            return {expression[1][4:]} if expression[1].startswith("cut:") else set()
+        if expression[0] == "const":
+            return set()
+        return set().union(*(form_cuts(e) for e in expression[1]))
+
+    # Early nets of the patched cone (at most EARLY_LEVELS gates from a
+    # register or port) may stand in a form too: the patch then builds them
+    # from the resynthesis, cut where base nets have their function. A late
+    # net, at the end of an adder, would put that adder's logic into spares.
+    levels = {}
+    for instance in patched.order:
+        if instance.startswith("assign:"):
+            continue
+        cell, pins = patched.netlist.instances[instance]
+        outputs = library[cell]["outputs"]
+        level = 1 + max([levels.get(n, 0) for q, n in pins.items() if q not in outputs] or [0])
+        for q in outputs:
+            if q in pins:
+                levels[pins[q]] = level
+
+    def early_cone_nets(name):
+        pins = patched.netlist.instances[name][1]
+        found = []
+        for instance in patched.data_cone(pins["D"]):
+            cell, cell_pins = patched.netlist.instances[instance]
+            for q in library[cell]["outputs"]:
+                net = cell_pins.get(q)
+                if net and net != pins["D"] and levels.get(net, 99) <= EARLY_LEVELS:
+                    value = patched.values.get(net, 0)
+                    if value not in (0, mask):
+                        found.append(("cut:" + net, value))
+                        base_support["cut:" + net] = patched_support.get(net, 0)
+        return found
 
     # With the base's placement, taps are first sought among the nets driven
     # within the target's unit (its cells' extent and a margin), so that no
@@ -301,6 +369,9 @@ def main():
         return (box[0] - args.local_margin <= x <= box[2] + args.local_margin
                 and box[1] - args.local_margin <= y <= box[3] + args.local_margin)
 
+    prover = eco_prove.Prover(base, patched, held)
+    pending_forms = {}
+    settings = {}
     decomposed = {}
     for name in changed + added:
         pins = patched.netlist.instances[name][1]
@@ -312,73 +383,139 @@ def main():
         scope = [(net, value) for net, value in candidates if base_support.get(net, -1) & ~allowed == 0]
         scope.sort(key=lambda item: (base_support[item[0]].bit_count(), len(item[0])))
         on, care = patched.values.get(pins["D"], 0), patched.clock_enable(pins["CLK"])
-        expression = None
         box = unit_boxes.get(netlist_sim.register_base(name).rsplit(".", 1)[0]) if "." in name else None
-        if box:
-            expression = try_decompose(name, [item for item in scope if local(item[0], box)], on, care)
-        if expression is None:
-            expression = try_decompose(name, scope, on, care)
-        if expression is not None:
-            decomposed[name] = expression
+        forms = candidate_forms(name, [item for item in scope if local(item[0], box)], on, care) if box else []
+        forms += [f for f in candidate_forms(name, scope, on, care) if f not in forms]
+        proofs = [prover.register(name, lambda b, p, f=form: form_verilog(f, b, p)) for form in forms]
+        pending_forms[name] = list(zip(proofs, forms))
+        settings[name] = (scope, on, care)
+
+    # Each register takes the first of its forms that is proved. Where none
+    # is, the counterexamples of the failed proofs join the states, and the
+    # form is sought again, for up to eight rounds.
+    verdicts = prover.run(os.path.join(args.out, "proofs", "forms"))
+    counterexamples = prover.counterexamples
+    tried = {name: len(entries) for name, entries in pending_forms.items()}
+    extra = []
+    for round_number in range(ROUNDS):
+        failed = []
+        for name, entries in pending_forms.items():
+            if name in decomposed:
+                continue
+            for proof, form in entries:
+                if verdicts[proof]:
+                    decomposed[name] = form
+                    break
+            else:
+                failed.append(name)
+                extra += [counterexamples[proof] for proof, form in entries if counterexamples[proof]]
+        if not failed or not extra:
+            break
+        width = max(64, len(extra))
+        states = {}
+        for key in sorted({key for example in extra for key in example}):
+            states[key] = sum(extra[i % len(extra)].get(key, 0) << i for i in range(width))
+        example_base = netlist_sim.Simulation(base.netlist, library, width, seed=100 + round_number,
+                                              held=held, states=states)
+        example_patched = netlist_sim.Simulation(patched.netlist, library, width, seed=100 + round_number,
+                                                 held=held, states=states)
+        pending_forms = {}
+        for name in failed:
+            scope, on, care = settings[name]
+            if round_number >= 2:
+                scope = scope + [item for item in early_cone_nets(name) if item[0] not in {n for n, _ in scope}]
+            pins = example_patched.netlist.instances[name][1]
+
+            def example_value(net):
+                if net.startswith("new:"):
+                    return example_patched.registers[net[4:]]
+                if net.startswith("cut:"):
+                    return example_patched.values.get(net[4:], 0)
+                return example_base.values[net]
+            shift = args.width
+            joined_scope = [(net, value | (example_value(net) << shift)) for net, value in scope]
+            joined_on = on | (example_patched.values.get(pins["D"], 0) << shift)
+            joined_care = care | (example_patched.clock_enable(pins["CLK"]) << shift)
+            # later rounds allow larger forms
+            space["mask"] = (1 << (shift + width)) - 1
+            space["picks"] = 3 if round_number < 3 else 4
+            form = decompose(joined_on, joined_care, 3 if round_number < 3 else 4, joined_scope)
+            space["mask"], space["picks"] = mask, 3
+            if form is None or size(form) > (8 if round_number < 3 else 12):
+                continue
+            pending_forms[name] = [(prover.register(name, lambda b, p, f=form: form_verilog(f, b, p)), form)]
+            tried[name] += 1
+        if not pending_forms:
+            break
+        verdicts = prover.run(os.path.join(args.out, "proofs", "round_%d" % round_number))
+        counterexamples = prover.counterexamples
+    for name in tried:
+        print("eco_match: %-52s %2d forms tried, %s" % (name, tried[name],
+              "one proved" if name in decomposed else "none proved, cut"))
 
     # Cones of the new and changed registers, cut where a net of the base
     # has the same function
-    leaves = {}
-    gates = {}
-    targets = []
-    for name in added + changed:
-        cell, pins = patched.netlist.instances[name]
-        targets.append({"register": name, "kind": "new" if name in added else "changed",
-                        "data": pins["D"]})
-        if name in decomposed:
-            targets[-1]["expression"] = decomposed[name]
-            continue
-        stack = [pins["D"]]
-        while stack:
-            net = stack.pop()
-            if net in leaves or net in gates:
-                continue
-            if net in ("1'b0", "1'b1"):
-                leaves[net] = {"kind": "constant", "value": int(net[-1])}
-                continue
-            driver = patched.driver.get(net)
-            if driver is not None and driver[0] in patched.registers:
-                register = driver[0]
-                if register in base.registers:
-                    base_net, base_pin = register_output[register]
-                    leaves[net] = {"kind": "register", "register": register, "nets": [base_net],
-                                   "polarity": 1 if base_pin == driver[1] else 0}
-                else:
-                    # a new register's own output; its spare flop gives QN
-                    leaves[net] = {"kind": "new_register", "register": register,
-                                   "polarity": 1 if driver[1] == "QN" else 0}
-                continue
-            if driver is None:
-                if net in base.netlist.inputs:
-                    leaves[net] = {"kind": "port", "nets": [net], "polarity": 1}
-                else:
-                    failures.append("undriven net %s in the cone of %s" % (net, name))
-                continue
-            value = patched.values[net]
-            if min(value.bit_count(), args.width - value.bit_count()) >= args.balance:
-                match = base_match(value)
-                if match:
-                    leaves[net] = {"kind": "net", "nets": match[1][:400], "polarity": match[0]}
+    # Cones of the new and changed registers (or the early nets that their
+    # forms take from the resynthesis), cut where a net of the base has the
+    # same function. Each cut point is proved; one that is not is built
+    # from the resynthesis instead, and the cut is made again.
+    def build_cut(no_cut):
+        leaves, gates, targets = {}, {}, []
+        for name in added + changed:
+            cell, pins = patched.netlist.instances[name]
+            targets.append({"register": name, "kind": "new" if name in added else "changed",
+                            "data": pins["D"]})
+            if name in decomposed:
+                targets[-1]["expression"] = decomposed[name]
+                stack = sorted(form_cuts(decomposed[name]))
+            else:
+                stack = [pins["D"]]
+            while stack:
+                net = stack.pop()
+                if net in leaves or net in gates:
                     continue
-            if driver[0].startswith("assign:"):
-                failures.append("assign in the cone of %s" % name)
-                continue
-            gate_cell, gate_pins = patched.netlist.instances[driver[0]]
-            if patched.is_sequential(gate_cell):
-                failures.append("%s (%s) in the cone of %s" % (driver[0], gate_cell, name))
-                continue
-            outputs = library[gate_cell]["outputs"]
-            gates[net] = {"cell": gate_cell, "function": outputs[driver[1]],
-                          "inputs": {p: n for p, n in gate_pins.items() if p not in outputs}}
-            stack.extend(gates[net]["inputs"].values())
-            if len(gates) > 400:
-                failures.append("the patch exceeds 400 gates")
-                stack = []
+                if net in ("1'b0", "1'b1"):
+                    leaves[net] = {"kind": "constant", "value": int(net[-1])}
+                    continue
+                driver = patched.driver.get(net)
+                if driver is not None and driver[0] in patched.registers:
+                    register = driver[0]
+                    if register in base.registers:
+                        base_net, base_pin = register_output[register]
+                        leaves[net] = {"kind": "register", "register": register, "nets": [base_net],
+                                       "polarity": 1 if base_pin == driver[1] else 0}
+                    else:
+                        # a new register's own output; its spare flop gives QN
+                        leaves[net] = {"kind": "new_register", "register": register,
+                                       "polarity": 1 if driver[1] == "QN" else 0}
+                    continue
+                if driver is None:
+                    if net in base.netlist.inputs:
+                        leaves[net] = {"kind": "port", "nets": [net], "polarity": 1}
+                    else:
+                        failures.append("undriven net %s in the cone of %s" % (net, name))
+                    continue
+                value = patched.values[net]
+                if net not in no_cut and min(value.bit_count(), args.width - value.bit_count()) >= args.balance:
+                    match = base_match(value)
+                    if match:
+                        leaves[net] = {"kind": "net", "nets": match[1][:400], "polarity": match[0]}
+                        continue
+                if driver[0].startswith("assign:"):
+                    failures.append("assign in the cone of %s" % name)
+                    continue
+                gate_cell, gate_pins = patched.netlist.instances[driver[0]]
+                if patched.is_sequential(gate_cell):
+                    failures.append("%s (%s) in the cone of %s" % (driver[0], gate_cell, name))
+                    continue
+                outputs = library[gate_cell]["outputs"]
+                gates[net] = {"cell": gate_cell, "function": outputs[driver[1]],
+                              "inputs": {p: n for p, n in gate_pins.items() if p not in outputs}}
+                stack.extend(gates[net]["inputs"].values())
+                if len(gates) > 400:
+                    failures.append("the patch exceeds 400 gates")
+                    stack = []
+        return leaves, gates, targets
 
     # Patch logic as Verilog. Inputs are nets of the base (b_) and the QN
     # outputs of the new registers' flops (qn_); d_ outputs feed their D pins.
@@ -406,6 +543,31 @@ def main():
     def output_port(register):
         return "d_" + sanitize(netlist_sim.register_base(register))
 
+    no_cut = set()
+    for attempt in range(12):
+        leaves, gates, targets = build_cut(no_cut)
+        cut_checks = []
+        for net, leaf in sorted(leaves.items()):
+            if leaf["kind"] != "net":
+                continue
+            for base_net in leaf["nets"][:PROVED_ALTERNATIVES]:
+                cut_checks.append((net, base_net, prover.equal_across(net, base_net, leaf["polarity"])))
+        verdicts = prover.run(os.path.join(args.out, "proofs", "cuts_%d" % attempt))
+        proved_nets = {}
+        for net, base_net, proof in cut_checks:
+            if verdicts[proof]:
+                proved_nets.setdefault(net, []).append(base_net)
+        unproved = {net for net, leaf in leaves.items() if leaf["kind"] == "net" and net not in proved_nets}
+        if not unproved:
+            break
+        no_cut |= unproved
+    for net, leaf in sorted(leaves.items()):
+        if leaf["kind"] == "net":
+            leaf["nets"] = proved_nets.get(net, [])
+            if not leaf["nets"]:
+                failures.append("cut point %s has no base net of proved function" % net)
+                leaf["nets"] = ["1'b0"]
+
     body = []
     for net, leaf in sorted(leaves.items()):
         kind = leaf["kind"]
@@ -429,6 +591,8 @@ def main():
             if net.startswith("new:"):
                 # the state is the complement of the flop's QN
                 return ("~" if expression[2] else "") + new_port(net[4:])
+            if net.startswith("cut:"):
+                return ("" if expression[2] else "~") + inner(net[4:])
             return ("" if expression[2] else "~") + base_port(net, index.get(base.values[net], [net])[:400])
         joiner = " & " if expression[0] == "and" else " | "
         return "(" + joiner.join(verilog(e) for e in expression[1]) + ")"
@@ -450,6 +614,24 @@ def main():
     lines += body
     lines.append("endmodule")
     open(os.path.join(args.out, "eco_logic.v"), "w").write("\n".join(lines) + "\n")
+    # The equal nets offered for each tap of an AND/OR form are proved equal
+    # to the tap; the rest are dropped.
+    alternative_checks = []
+    cut_nets = {net for nets in proved_nets.values() for net in nets}
+    for port, info in sorted(inputs.items()):
+        if "net" not in info or info.get("is_register") or info["net"] in cut_nets:
+            continue
+        for other in info["alternatives"][:PROVED_ALTERNATIVES]:
+            if other != info["net"]:
+                alternative_checks.append((port, other, prover.equal_nets(info["net"], other)))
+    verdicts = prover.run(os.path.join(args.out, "proofs", "alternatives"))
+    kept = {}
+    for port, other, proof in alternative_checks:
+        if verdicts[proof]:
+            kept.setdefault(port, []).append(other)
+    for port, info in inputs.items():
+        if "net" in info and not info.get("is_register") and info["net"] not in cut_nets:
+            info["alternatives"] = [info["net"]] + kept.get(port, [])
     candidates = sorted({net for info in inputs.values() for net in info.get("alternatives", [])})
     open(os.path.join(args.out, "eco_candidates.txt"), "w").write("\n".join(candidates) + "\n")
 

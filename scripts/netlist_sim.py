@@ -255,6 +255,8 @@ class Simulation:
         for name in netlist.inputs:
             if name in self.held:
                 self.values[name] = self.mask if self.held[name] else 0
+            elif "input:" + name in self.states:
+                self.values[name] = self.states["input:" + name] & self.mask
             else:
                 self.values[name] = self.random_value("input:" + name)
         pending = {}
@@ -300,7 +302,9 @@ class Simulation:
                 if outputs is None or pin in outputs or pin.startswith(("Q", "rd_out")):
                     if outputs is not None and pin not in outputs:
                         continue
-                    self.values[net] = self.random_value("free:%s/%s" % (name, pin))
+                    key = "free:%s/%s" % (name, pin)
+                    self.values[net] = self.states[key] & self.mask if key in self.states \
+                        else self.random_value(key)
                     self.driver[net] = (name, pin)
 
     def _evaluate(self, pending):

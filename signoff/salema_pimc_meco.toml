@@ -26,6 +26,23 @@ except = ["spare_*_flop*", "g_cluster*.u_cluster.nlms_*", "u_regs.nlms_sat*"]
 reason = "metal-only ECO on the Vt-recovered block: spare cells take the new logic, and no cell is added, removed, moved or resized; the excepted names are the 16 spare flops that take the new registers' RTL names, same master, place and clock net"
 
 # ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+# The committed views must equal those that make views builds from the
+# patched database, the block that is handed off.
+[[rebuilt]]
+committed = "views/salema_pimc.lef"
+built     = "build/views/salema_pimc.lef"
+
+[[rebuilt]]
+committed = "views/salema_pimc_*.lib"
+built     = "build/views/salema_pimc_*.lib"
+
+[[rebuilt]]
+committed = "views/salema_pimc_*.sdc"
+built     = "build/views/salema_pimc_*.sdc"
+
+# ------------------------------------------------------------
 # Runs beyond the twelve of the design's bench
 # ------------------------------------------------------------
 # The second seeds of the reset runs, and the divergence run at the other

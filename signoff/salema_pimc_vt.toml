@@ -23,23 +23,6 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5"
 reason = "leakage recovery by Vt swaps in place on the routed block; no cell moves and no wire changes"
 
 # ------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------
-# The committed views must equal those that make views builds from the
-# ECO'd database.
-[[rebuilt]]
-committed = "views/salema_pimc.lef"
-built     = "build/views/salema_pimc.lef"
-
-[[rebuilt]]
-committed = "views/salema_pimc_*.lib"
-built     = "build/views/salema_pimc_*.lib"
-
-[[rebuilt]]
-committed = "views/salema_pimc_*.sdc"
-built     = "build/views/salema_pimc_*.sdc"
-
-# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 [[macro]]

@@ -100,6 +100,20 @@ dict for {name before} $cells_before {
     lappend faults "cell $name removed"
 }
 
+# A changed cell fails the stage at once, before the results are written
+# or timed: a moved cell may leave the router's wiring unextractable.
+proc write_summary {path lines verdict} {
+    set out [open $path w]
+    puts $out [join $lines "\n"]
+    puts $out $verdict
+    close $out
+}
+if {[llength $faults]} {
+    write_summary $reports/eco_metal.rpt [concat [list "block     $block_db" "patch     $patch"] \
+        [lmap fault $faults { string cat "FAIL " $fault }]] FAIL
+    error "[llength $faults] faults after the metal-only ECO, listed in $reports/eco_metal.rpt"
+}
+
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v

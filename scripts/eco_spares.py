@@ -805,7 +805,11 @@ def main():
     for index, name, spare, distance in picks:
         tcl.append("eco_connect %s Y %s" % (tcl_word(spare), tcl_word(signal_net(gates[index][1]["Y"]))))
     for register, spare in flop_of.items():
-        tcl.append("[$block findInst %s] rename %s" % (tcl_word(spare), tcl_word(register)))
+        # The database keeps the brackets of a flattened name escaped, as
+        # the netlist's escaped identifiers and the DEF write them; an
+        # unescaped name reads as a bus bit in DEF and SPEF.
+        escaped = register.replace("[", "\\[").replace("]", "\\]")
+        tcl.append("[$block findInst %s] rename %s" % (tcl_word(spare), tcl_word(escaped)))
     tcl.append("set ::eco_registers {}")
     for target in match["targets"]:
         tcl.append("lappend ::eco_registers %s" % tcl_word(target["register"]))

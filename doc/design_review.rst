@@ -269,14 +269,16 @@ which is not released yet. A row whose test has not passed says so.
      - The Vt ECO spends the slack that the patch needs, and the patch may
        not resize or swap a cell.
      - Serious
-     - The Vt ECO keeps every cell behind the trial patch's taps. The
-       trial showed more: the clip settles about 700 ps after the clock,
-       at the end of the block's critical path, and no spare flop captures
-       it in time. The late signals were registered first, but the trials
-       still missed on that capture; a base with 100 ps of margin on the
-       coefficient registers brought the clip taps in time (run 10).
-     - make eco-trial (run 10, section 3). Open: the capture of the clip
-       misses by 26 to 102 ps, so sign-off of the patched block has not run
+     - The clip settles at the end of the block's critical path, so the
+       base is closed with 140 ps of extra setup margin on the registers
+       whose cones the patch taps (run 11, section 2). The Vt ECO keeps
+       every cell behind the trial patch's taps and swaps with the
+       patch's loads on the tapped nets, and the patch proper takes the
+       trial's spares and wires (run 11, section 4).
+     - make eco-trial and make meco (run 11): setup +2.38 ps and hold
+       +5.05 ps in the flow's timer on the patched block, +76 ps or more
+       into every patched register; sign-off of salema_pimc_meco (run 11,
+       section 7)
    * - DR-21
      - A pending bit behind the cluster's clock gate holds where an
        ungated spare flop loads, so equiv and rtl find a difference.
@@ -284,13 +286,16 @@ which is not released yet. A row whose test has not passed says so.
      - Every new register is on the ungated clk, with its enable written
        as logic.
      - The register comparison of make eco-trial (no new register behind
-       a gate, run 10). Open: sign-off's equiv and rtl on the patched block
+       a gate); sign-off's equiv and rtl on the patched block (run 11,
+       section 7)
    * - DR-22
      - A spare flop renamed to its RTL name reads as a changed clock tree.
      - Moderate
-     - The renamed spares are to be listed under frozen.except with their
-       reason.
-     - Open: the frozen check of salema_pimc_meco has not run
+     - The 16 renamed spares are listed under frozen.except in
+       salema_pimc_meco.toml, with their reason.
+     - Sign-off's frozen check of salema_pimc_meco: 7 of 7 items, with the
+       32 name changes that the exception allows (run 11, sections 4
+       and 7)
    * - DR-23
      - Inserting NLMS_SAT into status_sticky renames every DLL_BOUND
        register.
@@ -305,5 +310,5 @@ which is not released yet. A row whose test has not passed says so.
      - Moderate
      - The grid covers the bank row, with a module at the south end of a
        channel that has none.
-     - make spare-reach (19.3 um on the routed base, limit 25 um) and its
-       five fault cases, in make signoff and CI
+     - make spare-reach (19.2 um on the routed base of run 11, limit
+       25 um) and its five fault cases, in make signoff and CI

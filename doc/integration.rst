@@ -159,30 +159,29 @@ model or record, an unread SDC command and an unread Liberty group), and
 passes only if each of them fails it.
 
 The figures below come from ``make views check-views`` on the database
-that the views in the repository are built from: the block with spare
-cells after its Vt-recovery ECO (run 10, 14,454 cells swapped from LVT to
-RVT), which is not a release yet. The abstract equals release 1.0's and
-1.1's byte for byte: it carries the 209 signal pins and the supply pins VDD
-and VSS, with all 281 pin shapes equal to the DEF's, on an outline of
-388.800 x 97.200 um. The models' slack agrees with the block's own within
-1.0 ps at every port. The worst arcs of each interface and their margins
-against the budget are listed below, in ps. For inputs the arcs are setup
-and hold, for outputs the clock-to-output delay, late and early, with the
-cell derate.
+that the views in the repository are built from: release 1.2's block, the
+spare base after its Vt-recovery ECO and the metal-only ECO of NLMS_SAT
+(run 11). The abstract equals release 1.0's and 1.1's byte for byte: it
+carries the 209 signal pins and the supply pins VDD and VSS, with all 281
+pin shapes equal to the DEF's, on an outline of 388.800 x 97.200 um. The
+models' slack agrees with the block's own within 0.8 ps at every port. The
+worst arcs of each interface and their margins against the budget are
+listed below, in ps. For inputs the arcs are setup and hold, for outputs
+the clock-to-output delay, late and early, with the cell derate.
 
 ======  ===========  =====  =========  =========  =========  ======  ======
 Corner  Ports        Clock  Budget     Late arc   Early arc  Setup   Hold
 ======  ===========  =====  =========  =========  =========  ======  ======
-SS      tx inputs    clk    365 ps     -80.7      248.8      172.5   75.3
-SS      rx inputs    clk    325 ps     -92.3      235.6      224.0   88.4
-SS      rx outputs   clk    325 ps     675.4      457.4      120.4   117.3
-SS      APB inputs   pclk   5 ns       99.9       347.4      4307.7  36.9
-SS      APB outputs  pclk   5 ns       677.2      519.7      4515.2  119.3
-FF      tx inputs    clk    365 ps     -75.2      165.3      298.3   27.4
-FF      rx inputs    clk    325 ps     -82.3      163.7      345.5   28.9
-FF      rx outputs   clk    325 ps     358.5      260.5      306.0   51.8
-FF      APB inputs   pclk   5 ns       37.8       183.2      4559.2  11.9
-FF      APB outputs  pclk   5 ns       339.4      265.2      4663.6  54.2
+SS      tx inputs    clk    365 ps     -43.7      224.8      134.6   100.0
+SS      rx inputs    clk    325 ps     -72.4      223.2      203.3   101.6
+SS      rx outputs   clk    325 ps     636.8      451.3      159.9   110.4
+SS      APB inputs   pclk   5 ns       106.8      331.8      4308.3  45.0
+SS      APB outputs  pclk   5 ns       669.0      513.8      4515.9  120.9
+FF      tx inputs    clk    365 ps     -64.8      156.8      286.2   37.6
+FF      rx inputs    clk    325 ps     -74.1      158.0      335.5   36.4
+FF      rx outputs   clk    325 ps     342.9      257.2      323.3   46.8
+FF      APB inputs   pclk   5 ns       42.1       180.5      4558.1  11.3
+FF      APB outputs  pclk   5 ns       335.9      261.8      4664.0  53.9
 ======  ===========  =====  =========  =========  =========  ======  ======
 
 The clock pins of the same models give the figures below, in ps at no
@@ -193,17 +192,18 @@ least period is the model's, which equals the block's own.
 ======  =====  ==========  =========  ======  =============
 Corner  Clock  Tree early  Tree late  Mean    Least period
 ======  =====  ==========  =========  ======  =============
-SS      clk    305.9       357.2      332.0   806.0
-SS      pclk   380.8       400.1      392.4   789.7
-FF      clk    189.7       215.7      200.7   468.0
-FF      pclk   197.5       206.5      203.1   479.7
+SS      clk    306.7       359.4      332.9   811.4
+SS      pclk   372.3       392.9      384.8   778.7
+FF      clk    188.3       217.8      202.4   459.6
+FF      pclk   194.0       204.5      199.9   474.6
 ======  =====  ==========  =========  ======  =============
 
 Against release 1.1's models (333.2 and 396.7 ps at SS, 201.0 and 205.8 ps
-at FF), the mean arrivals are earlier by 1.2 ps for clk and 4.3 ps for pclk
-at SS, and by 0.3 and 2.7 ps at FF. Release 1.1's mean arrivals were
-earlier than release 1.0's (361.2 and 431.8 ps at SS, 219.7 and 222.7 ps at
-FF), since it added the clock gates of synthesis and placed its cells anew.
+at FF), the mean arrival of clk is 0.3 ps earlier at SS and 1.4 ps later
+at FF, and that of pclk is 11.9 ps earlier at SS and 5.9 ps earlier at FF,
+since release 1.2 placed its cells anew around the spare modules. Release
+1.1's mean arrivals were earlier than release 1.0's (361.2 and 431.8 ps at
+SS, 219.7 and 222.7 ps at FF), since it added the clock gates of synthesis.
 A chip that balanced its tree against an earlier release's mean arrivals
 must move the block's clock pins by these amounts, or lose them from the
 port budgets.

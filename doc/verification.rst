@@ -347,22 +347,35 @@ signoff`` on a clean checkout (run 08).
    * - Spare reach (make spare-reach)
      - Largest distance from a standard cell to its nearest spare module,
        with every module whole and every spare RVT (run 10)
-     - 19.3 um on the spare base against 25 um; 5 of 5 damaged DEFs fail
+     - 19.2 um on the base of run 11 against 25 um; 5 of 5 damaged DEFs
+       fail
    * - Patched copy (make eco-sources)
      - The patches of eco/ apply to a copy of the frozen sources without
        fuzz
      - Applies; a damaged patch stops the build
+   * - Reset of the patched copy (make eco-reset-sim)
+     - The four-state reset run above on the patched RTL
+     - All known (945 core and 90 APB cycles checked, run 11)
    * - Metal-only patch (make eco-trial, make meco)
      - The register comparison of the base and the patched netlist (no
-       register removed or renamed, none new behind a clock gate), the
-       patch's agreement on a second set of states, no cell changed,
-       moved or added in the patched database, and the patched database's
-       netlist against the patched RTL's on random states
-     - Pass on the trial of run 10, whose patched netlist then equals the
-       patched RTL's register by register (16 registers renamed, none
-       left to add or change); make eco-faults: a patched netlist that
-       lost a base register, a patch that moves a spare cell and the
-       unpatched block offered as patched all fail
+       register removed or renamed, none new behind a clock gate); a SAT
+       proof of every form, cut point and equal net that the patch takes
+       (scripts/eco_prove.py); no cell changed, moved or added in the
+       patched database; and the patched database's netlist against the
+       patched RTL's on random states
+     - Pass on the trial and on the patch of run 11 (448 proofs; the
+       patched netlist equals the patched RTL's register by register, with
+       16 registers renamed and none left to add or change); make
+       eco-faults: a patched netlist that lost a base register, a patch
+       that moves a spare cell and the unpatched block offered as patched
+       all fail, and of a true and a false claim the proof holds the first
+       and refutes the second with a counterexample
+   * - Scan shift of the patched block (make scan-sim on the patched
+       netlist)
+     - As above, with the 16 spare flops that the patch renamed in the
+       chains
+     - 8 chains of 2,155 flops, 16 of 16 chain checks and 8 of 8 bank
+       checks pass on the patched block (run 11)
 
 The scan shift simulation also watches the chip enable (ce_in) and write
 enable (we_in) pins of every bank through both flushes. Both are active

@@ -11,7 +11,7 @@ in ps, overflow is global routing's over the real tracks, and DRC counts
 the router's and the deck's markers beyond those of stock blocks. Area is
 that of the placed standard cells in um2. A record of each run stands
 beside this table, and runs/signoff.csv holds the figures of the last
-recorded sign-off run of each configuration (both from run 08).
+recorded sign-off run of each configuration (all three from run 11).
 
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================
 Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   Overflow  DRC   Area (um2)
@@ -33,4 +33,8 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   O
 10    10_spare_cells      3fd6da8  sign-off, PASS  +14.9      0         +9.4   0         0     15,525 cells
                                    (base); patch
                                    trial -102 ps
+11    11_metal_eco        9fbec37  patch sign-off  +9.4       0         +8.2   0         0     15,755 cells
+                                   PASS (30);
+                                   base, Vt ECO
+                                   PASS (f06c0e8)
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================

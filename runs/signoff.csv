@@ -30,6 +30,7 @@ salema_pimc_meco,exceptions,12
 salema_pimc_meco,hold_slack_ns,0.008197
 salema_pimc_meco,max_delays_ns,10.8138
 salema_pimc_meco,period_ns,0.8138
+salema_pimc_meco,power_mw,86.7945
 salema_pimc_meco,setup_slack_ns,0.009365
 salema_pimc_meco,synth_cells,87000
 salema_pimc_meco,timed_endpoints,70474

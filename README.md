@@ -10,15 +10,107 @@ receive stream. It is one flat ASAP7 block, `salema_pimc`, with eight
 
 ![Routed design, cells coloured by unit](doc/images/layout_units.png)
 
-The picture shows the hand-off database of release 1.1, the routed block
-after its Vt-recovery ECO (run 08): the bank row at the north edge,
-clusters 0 and 1 (red, orange) in the west, NLMS (blue) and the loop
-engine (purple) in the middle, cluster 2 (yellow) and the search
-correlator (magenta) in the east, basis and NCO (green) in the north-west.
-It is drawn from the final DEF by `scripts/layout_picture.py`
-(`make picture`).
+The picture shows the hand-off database of release 1.2, the routed block
+after its Vt-recovery ECO and the metal-only ECO of NLMS_SAT (run 11): the
+bank row at the north edge, clusters 0 and 1 (red, orange) in the west,
+NLMS (blue) and the loop engine (purple) in the middle, cluster 2 (yellow)
+and the search correlator (magenta) in the east, basis and NCO (green) in
+the north-west. Below, the same block dimmed, with its 46 spare modules
+(cyan) and the 103 spare cells that the patch used (magenta). Both are
+drawn from the final DEF by `scripts/layout_picture.py` (`make picture`).
+
+![Spare modules and the spares that the patch used](doc/images/layout_spares.png)
 
 ## Status
+
+**Release 1.2 is not made yet; release 1.1 (commit 02ef3e1, tag
+release-1.1) stays the released block.** The block of release 1.2 is built
+and its sign-off passes, but its release run has not run. The state at the
+commit that carries this README (figures from run 11):
+
+- `make signoff` on a clean checkout of commit f06c0e8 rebuilt the block
+  from synthesis to GDS, its Vt-recovery ECO and the metal-only ECO in 163
+  minutes, and gave SIGNOFF PASS with `--record` for salema_pimc (28
+  checks) and salema_pimc_vt (29 checks). Two of its 37 steps failed: one
+  fault case of `make eco-faults` failed for a reason other than the one it
+  is checked for, and the patched block's sign-off failed its parasitics,
+  power and IR checks on the unescaped names of its 16 renamed spare flops
+  (run 11, section 7). Commits 5a51d3f and 9fbec37 mend both.
+- With those fixes, the patch was made again on the working build and
+  `signoff run signoff/salema_pimc_meco.toml --record` gave SIGNOFF PASS
+  with 30 checks: setup +9.4 ps, hold +8.2 ps, 86.79 mW (run 11, section
+  6). `make eco-faults` passed all four cases.
+- Not run: `make signoff` on a clean checkout of the present sources, and
+  the release run of salema_pimc_meco.
+
+Release 1.2 gives the block 1,012 spare cells in 46 modules and adds the
+NLMS_SAT status flag (STATUS bit 3) as a metal-only ECO on them: spare
+cells, existing nets and metal alone, with no cell added, removed, moved,
+resized or swapped, and the base layers, pins, outline, ports and clock
+tree unchanged (sign-off's frozen check). The flag is sticky and
+write-one-to-clear, set when a committed coefficient update clipped, and
+IRQ_ENABLE bit 3 puts it onto irq; firmware clears it after the NLMS has
+settled, so that it marks divergence (specification, section 7.2; run 09).
+The change to RTL, model and bench lives as patches in eco/, which make
+applies to a copy; rtl/, tb/ and model/ stay those of the frozen base.
+
+What changed against release 1.1, and what it costs:
+
+- Spare modules of 22 RVT cells on a 30 um grid, placed after global
+  placement, stitched into the scan chains (8 x 2,155 flops); every cell
+  lies within 19.2 um of a module (`make spare-reach`).
+- The base is closed with 140 ps of extra setup margin on the registers
+  whose cones the patch taps, since the clip that the flag captures settles
+  at the end of the block's critical path (run 11, section 2).
+- The Vt ECO keeps the cells behind the patch's taps and swaps with the
+  patch's loads on them; the metal-only ECO is a scripted stage (`make
+  eco-trial`, `make meco`) whose every logic choice is proved (run 11,
+  sections 3 and 4).
+- Cost against release 1.1, sign-off figures of the handed-off block: 2,709 more placed cells (102,985 against 100,276), setup +9.4 against +16.0 ps, hold +8.2 against +10.0 ps, workload power 86.79 against 86.64 mW, RVT 78.1% against 79.5%; IR drop 0.54% against 0.59%.
+
+The targets of the specification are listed below against release 1.2's
+block, after both ECOs, with the run of each figure and release 1.1's in
+brackets. Run 11's sign-off figures of the patched block come from its
+sign-off on the working build at commit 9fbec37, the others from the
+clean-checkout `make signoff` of commit f06c0e8.
+
+| Target (specification) | Limit | Release 1.2 (1.1) | Run |
+|---|---|---|---|
+| Core clock | 813.8 ps at SS, 5% OCV | setup +9.4 ps, TNS 0 (+16.0 ps) | signoff, run 11 |
+| APB clock | 10 ns | met | signoff, run 11 |
+| Hold, both modes | met at SS, TT and FF | +8.2 ps at FF (+10.0 ps) | signoff, run 11 |
+| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 11 |
+| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 11 |
+| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 11 |
+| NLMS_SAT | set by a committed clip after settling, at every diverging seed and no converging one | as specified (`test=nlms_flag`, `test=nlms_divergence` at 8 seeds) | signoff bench of the patched copy, runs 09 and 11 |
+| Placed cells | corrected plan about 100,000, at most 200,000 | 102,985 (100,276); synthesis 86,811, patched 87,008 | check-targets, run 11 |
+| Spare cells | about 1%, every cell within about 25 um of a module | 1,012 (0.99%), 19.2 um; 103 used by the patch | spare-reach, run 11 |
+| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 11 |
+| Starting utilization | 52% of the area at RTL freeze | 52.1% at freeze; 51.3% for this netlist; die 388.80 x 97.20 um | check-floorplan, run 11 |
+| Outline | 4:1, long axis east-west, fixed at RTL freeze | 4:1, equal to 1.0's and 1.1's, pins and LEF too | check-floorplan, views, run 11 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 78.1% (79.5%) | check-targets, run 11 |
+| TT leakage | reported before and after the ECO | 1.082 mW before the Vt ECO, 1.067 mW after (standard cells 50.7 to 35.4 uW, banks 1,031 uW) | check-targets, run 11 |
+| Scan chains | 8, within 10% | 8 of 2,155 flops, the 16 used spare flops among them, flushed in both clock orders, banks held off | scan-sim, run 11 |
+| Reset in four states | no control output unknown | none, on the base RTL and on the patched copy | reset-sim, eco-reset-sim, run 11 |
+| Static IR drop | at most 3% a rail | 0.54% (3.8 mV) (0.59%) | signoff, run 11 |
+| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff, run 11 |
+| Power | reported | 86.79 mW at TT on the workload (86.6 mW) | signoff, run 11 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.1% branches on the patched copy (99.6%, 98.0% on the base) | signoff, run 11 |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90% on the patched copy; 5 survivors of the base each proved not to change the ports (`make mutant-proof`) | signoff, run 11 |
+| Equivalence | proved | patched block = patched synthesis (sign-off equiv) and patched RTL (sign-off rtl); base and Vt ECO the same against theirs | signoff, run 11 |
+| Metal-only ECO | base layers, pins, outline, ports and clock tree frozen | frozen check passes, the 16 renamed flops excepted; no cell added, moved or resized; 205 nets rewired on M1 to M7 | signoff frozen, make meco, run 11 |
+
+The placed-cell count is about twice the first estimate of 50,000. Every
+register is a scan flop with only an inverted output, and layout adds
+repair, hold and clock tree cells, the 1,012 spares and the cells that the
+patch margin costs. The specification's plan was corrected to about
+100,000 at trial synthesis, with a ceiling of twice that.
+
+Release 1.1 (commit 02ef3e1, tag release-1.1) stays buildable: `git
+checkout 02ef3e1 && make signoff` rebuilds it and runs its sign-off.
+Release 1.0 is commit b9c2978 (tag release-1.0).
+
+### Release 1.1
 
 **Release 1.1 is commit 02ef3e1** (tag release-1.1). The release run of
 the ECO'd block on that commit, `signoff run signoff/salema_pimc_vt.toml
@@ -77,89 +169,12 @@ checkout b9c2978` (tag release-1.0) and `make gds eco views` rebuild its
 layout, ECO and views, and `make signoff` there runs its sign-off, whose
 rtl check may fail as above.
 
-The targets of the specification are listed below against release 1.1,
-the block after its ECO, with the run of each figure. Run 08 is the
-clean-checkout `make signoff` of commit 83430da and the release run on
-02ef3e1, which gave the same figures.
-
-| Target (specification) | Limit | Release 1.1, after the ECO | Run |
-|---|---|---|---|
-| Core clock | 813.8 ps at SS, 5% OCV | setup +16.0 ps, TNS 0 | signoff, run 08 |
-| APB clock | 10 ns | met | signoff, run 08 |
-| Hold, both modes | met at SS, TT and FF | +10.0 ps at FF | signoff, run 08 |
-| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 08 |
-| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 08 |
-| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 08 |
-| Placed cells | corrected plan about 100,000, at most 200,000 | 100,276 (synthesis 86,811) | check-targets, run 08 |
-| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 08 |
-| Starting utilization | 52% of the area at RTL freeze | 52.1% at freeze; 51.3% for the 1.1 netlist; die 388.80 x 97.20 um | check-floorplan, run 08 |
-| Outline | 4:1, long axis east-west, fixed at RTL freeze | 4:1, equal to 1.0's, pins and LEF too | check-floorplan, views, run 08 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 79.5%, LVT 20.5% | check-targets, run 08 |
-| TT leakage | reported before and after the ECO | 1.079 mW before, 1.065 mW after (standard cells 47.8 to 33.6 uW, banks 1,031 uW) | check-targets, run 08 |
-| Scan chains | 8, within 10% | 8 of 2,143 to 2,144 flops, flushed in both clock orders, banks held off, every clock gate open | scan-sim, run 08 |
-| Reset in four states | no control output unknown | none, with clusters and search disabled | reset-sim, run 08 |
-| Static IR drop | at most 3% a rail | 0.59% (4.2 mV) | signoff, run 08 |
-| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff, run 08 |
-| Power | reported | 86.6 mW at TT on the workload (1.0: 92.8 mW) | signoff, run 08 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | signoff, run 08 |
-| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors, each proved not to change the ports (`make mutant-proof`) | signoff, run 08 |
-| Equivalence | proved | final netlist = synthesis (sign-off equiv), RTL (sign-off rtl, 3 seeds), synthesis = RTL (make equivalence) | signoff, runs 07 and 08; CI |
-
-The placed-cell count is about twice the first estimate of 50,000. Every
-register is a scan flop with only an inverted output, and 7,762 of the
-17,148 registers drive an inverter; layout adds about 14,600 repair, hold
-and clock tree cells. The specification's plan was corrected to about
-100,000 at trial synthesis, with a ceiling of twice that.
-
-## Towards release 1.2
-
-Release 1.2 is not made yet. It adds spare cells to the block and the
-NLMS_SAT status flag (STATUS bit 3) as a metal-only ECO on that base. The
-state at the commit that carries this README is as follows.
-
-- The NLMS step study (run 09) ran 48 workload seeds at m = 3 and m = 4
-  with five gain floors: m = 4 converged at every seed with every floor,
-  m = 3 diverged at some seeds with every floor. The specification and the
-  interface now support m = 4 to 15. A committed coefficient clip alone
-  does not mark divergence, since converging runs clip while they settle;
-  a clip after the settling time does, and firmware clears the flag then
-  (specification, section 7.2).
-- Spare cells: 46 modules of 22 RVT cells, 1,012 in all (1.0% of the
-  placed cells), are placed after global placement on a 30 um grid and
-  stitched into the scan chains. Every standard cell lies within 19.3 um
-  of a module (`make spare-reach`, with five fault cases). The block with
-  spares gave SIGNOFF PASS as salema_pimc (29 checks) at 86.41 mW, setup
-  +14.9 ps and hold +9.4 ps (run 10, section 4). The layout of the
-  present sources is this spare base, not release 1.1's.
-- The flag is a patch in eco/ (RTL, model, bench) that `make eco-sources`
-  applies to a copy; its own configuration, signoff/salema_pimc_meco.toml,
-  passes lock, design, bench, coverage and mutants on the patched copy,
-  and CI runs its lock, design and bench.
-- The metal-only ECO flow (`make eco-trial`, `make meco`) matches the
-  patched netlist against the routed block, maps the new logic onto the
-  spares and routes it without adding, moving or resizing a cell. The
-  patched database's netlist is then compared with the patched RTL's on
-  random states, and the trial's left nothing to add or change (a
-  simulation; sign-off's equiv has not run on a patched block). On the
-  spare base it misses timing by 26 to 102 ps where a spare flop captures
-  the clip of the coefficient sum, which settles at the end of the block's
-  critical path (run 10, section 3). So the patched block is not signed
-  off. A base closed with 100 ps of setup margin on the coefficient
-  registers, with a mapping that joins the latest taps last, came within
-  8 ps (run 10, section 3); that base change is not in the flow yet.
-- The Vt ECO of the spare base keeps the 1,028 cells behind the trial
-  patch's taps (DR-20), with the margin of 30 ps confirmed by
-  `make slack-compare` (22 ps). The result gave SIGNOFF PASS as
-  salema_pimc_vt (31 checks): 86.09 mW, setup +10.8 ps, hold +10.1 ps,
-  IR 0.55%, 100,829 placed cells. The views in `views/` are built from
-  it, and the LEF equals release 1.1's byte for byte.
-
-Release 1.1 stays the released block. It is rebuilt from commit 02ef3e1
-(`git checkout 02ef3e1 && make signoff`).
+The targets of release 1.1, figure by figure, are in run 08's record.
 
 ## Hand-off views
 
-`make views` builds the views from the ECO'd database into build/views:
+`make views` builds the views from the patched database (after the Vt and
+the metal-only ECO) into build/views:
 the block abstract (LEF), Liberty models at SS and FF (each written in a
 session with that corner alone, from constraints without port drivers),
 the GDS, the netlist with and without physical cells, SPEF at each corner
@@ -171,9 +186,20 @@ describes them and how the chip uses them.
 
 ## Open items
 
+- The metal-only patch changes the wiring of 205 nets on every metal and
+  via layer from M1 to M7, since the router also moves neighbours; no
+  approach that holds whole masks was built (run 11, section 4). Holding the
+  upper layers by a layer range rerouted the whole block (run 10).
+- The patch's match proves its choices in Yosys's SAT solver; eqcheck was
+  not tried for these cone proofs. The patched block as a whole is proved by
+  sign-off's equiv and rtl checks.
+- 12 of the patch's 103 spare cells stand more than 25 um from where the
+  placement sought them, since the modules near the register file ran out
+  of inverters (run 11, section 4).
+- The base's patch margin costs 2,156 placed cells against the spare base
+  of run 10, and the block carries 102,985 cells against 1.1's 100,276.
 - The aims of release 1.1, at most 83.5 mW at TT on the workload and at
-  most 91,000 placed cells, are not met: 86.6 mW and 100,276 cells (run 08,
-  section 8).
+  most 91,000 placed cells, are not met (run 08, section 8).
 - Sign-off's rtl check did not reproduce release 1.0's failure on this
   machine at any seed tried, so the requirement that the same runs find
   the differences on 1.0's netlist is not met (run 07).
@@ -190,13 +216,8 @@ describes them and how the chip uses them.
 - The workload runs NLMS at m = 3, below the supported range, and
   diverges there at 4 of 48 seeds in the model and the design alike (run
   09); the bench runs seed 1.
-- Release 1.2: the metal-only patch misses timing on the capture of the
-  clip (run 10); the plan's fallback, the capture by added cells with none
-  moved, is not built. The patched block's sign-off, its views, `make
-  signoff` on a clean checkout of the present sources and the release run
-  have not run.
-- The hold margin at FF is 10.0 ps; sign-off's DRC draws 78 of 390
-  windows a run.
+- The hold margin at FF is 8.2 ps; sign-off's DRC draws some of its
+  windows a run, not all.
 
 ## Layout of the repository
 
@@ -232,11 +253,13 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
     make eco-trial                 # metal-only patch of the block before its Vt ECO
     make eco                       # Vt-recovery ECO on the routed block, trial taps kept
     make meco                      # metal-only patch of the block after its Vt ECO
+    make eco-faults eco-reset-sim  # the patch's fault cases; reset run of the patched copy
     make views check-views         # hand-off views and their check
     make signoff                   # every result from the sources, sign-off and the own checks
     bash .ci/run                   # what CI runs on every landing
 
 A full sign-off run takes about 40 minutes at eight cores, and
-`make signoff` (block, ECO, views, both sign-offs) took 108 minutes at
-eight threads and eight cores. Only
+`make signoff` (block, both ECOs, views, three sign-offs) took 163 minutes
+at four layout threads and eight sign-off cores after its layout stages
+(run 11, section 7). Only
 the `signoff` command's SIGNOFF PASS counts as signed off.

@@ -7,8 +7,9 @@ for another that differs only in rare states. This module proves each
 choice: the combinational cones behind two nets, or behind a register's
 data pin in the patched netlist and behind the patch's logic over base
 nets, are written as one miter over the registers' states and the ports,
-and Yosys's SAT solver proves the miter's output 1 for every input. Scan
-enable is held at 0, as in the functional mode."""
+and a prover proves the miter's output 1 for every input: the equivalence
+tool's hook that ECO_PROVER names, or Yosys's SAT solver where it names
+none. Scan enable is held at 0, as in the functional mode."""
 
 import json
 import os
@@ -192,11 +193,45 @@ class Prover:
         if not self.checks:
             return []
         os.makedirs(work, exist_ok=True)
-        script = []
         for index, body in enumerate(self.checks):
             path = os.path.join(work, "miter_%d.v" % index)
             with open(path, "w") as out:
                 out.write(self._module(index, body) + "\n")
+        prover = os.environ.get("ECO_PROVER", "")
+        results = self._run_hook(prover, work) if prover else self._run_yosys(work)
+        self.checks = []
+        self.sources = []
+        return results
+
+    def _run_hook(self, prover, work):
+        """The equivalence tool's hook proves the miters and writes
+        verdicts.json: for each miter, proved or not, and a witness."""
+        verdicts_path = os.path.join(work, "verdicts.json")
+        if os.path.exists(verdicts_path):
+            os.remove(verdicts_path)
+        run = subprocess.run(prover.split() + [work, str(len(self.checks))],
+                             capture_output=True, text=True)
+        open(os.path.join(work, "miters.log"), "w").write(run.stdout + run.stderr)
+        if run.returncode != 0:
+            raise RuntimeError("the prover failed on the miters: " + (run.stdout + run.stderr)[-600:])
+        verdicts = json.load(open(verdicts_path))
+        if len(verdicts) != len(self.checks):
+            raise RuntimeError("the prover gave %d verdicts for %d miters" % (len(verdicts), len(self.checks)))
+        results = []
+        self.counterexamples = []
+        for index, verdict in enumerate(verdicts):
+            results.append(bool(verdict["proved"]))
+            found = None
+            if not verdict["proved"]:
+                found = {self.sources[index][name]: value
+                         for name, value in verdict["witness"].items() if name in self.sources[index]}
+            self.counterexamples.append(found)
+        return results
+
+    def _run_yosys(self, work):
+        script = []
+        for index in range(len(self.checks)):
+            path = os.path.join(work, "miter_%d.v" % index)
             trace = os.path.join(work, "counterexample_%d.json" % index)
             if os.path.exists(trace):
                 os.remove(trace)
@@ -229,6 +264,4 @@ class Prover:
                     if name in self.sources[index] and signal.get("wave", "")[:1] in "01":
                         found[self.sources[index][name]] = int(signal["wave"][0])
             self.counterexamples.append(found)
-        self.checks = []
-        self.sources = []
         return results

@@ -50,3 +50,29 @@ eco-cones-eqcheck-fault:
 	    { cat $(ECO_CONES_WORK)/fault/out.txt; echo "FAIL eco-cones-eqcheck-fault: failed for another reason"; exit 1; }
 	@grep "differ\|FAILED" $(ECO_CONES_WORK)/fault/out.txt
 	@echo "PASS eco-cones-eqcheck-fault"
+
+# The trial's match again with eqcheck as its prover (tools/eqcheck_miters.py
+# as ECO_PROVER), beside the flow: the flow's match keeps Yosys's solver,
+# since this one comes to other forms (tools/README.rst).
+ECO_MATCH_EQCHECK ?= $(BUILD)_trial/eqcheck_match
+.PHONY: eco-match-eqcheck
+eco-match-eqcheck:
+	@for f in $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(ECO_SYNTH)/salema_pimc.v $(BUILD)_trial/logs/eco_match.log; do \
+	    [ -f $$f ] || { echo "eco-match-eqcheck: FAILED: no $$f (make eco-trial first)"; exit 1; }; done
+	@mkdir -p $(ECO_MATCH_EQCHECK)
+	ECO_PROVER="python3 tools/eqcheck_miters.py" python3 scripts/eco_match.py $(RESULTS)/6_final.v \
+	    $(ECO_SYNTH)/salema_pimc.v --def $(RESULTS)/6_final.def --out $(ECO_MATCH_EQCHECK)/patch \
+	    > $(ECO_MATCH_EQCHECK)/eco_match.log 2>&1 || { tail -n 30 $(ECO_MATCH_EQCHECK)/eco_match.log; exit 1; }
+	@grep "eco_match:" $(ECO_MATCH_EQCHECK)/eco_match.log > $(ECO_MATCH_EQCHECK)/summary.txt
+	@grep "eco_match:" $(BUILD)_trial/logs/eco_match.log | diff - $(ECO_MATCH_EQCHECK)/summary.txt \
+	    && echo "eco-match-eqcheck: the same forms and cuts as the flow's match" \
+	    || echo "eco-match-eqcheck: forms or cuts differ from the flow's match (above: < flow, > eqcheck)"
+
+# The patch's proofs with eqcheck as prover on a true and a false claim:
+# the true one must hold and the false one fail with a counterexample.
+.PHONY: eco-prove-fault-eqcheck
+eco-prove-fault-eqcheck:
+	@[ -f $(ECO_SYNTH)/salema_pimc.v ] || { echo "eco-prove-fault-eqcheck: FAILED: no $(ECO_SYNTH)/salema_pimc.v"; exit 1; }
+	@mkdir -p $(ECO_MATCH_EQCHECK)
+	ECO_PROVER="python3 tools/eqcheck_miters.py" python3 tests/cases/prove_fault.py $(ECO_SYNTH)/salema_pimc.v \
+	    $(ECO_MATCH_EQCHECK)/prove_fault

@@ -140,16 +140,14 @@ has 87,008 cells against the base's 86,819, as in run 10. The patch taps
 6 Sign-off
 ==========
 
-``make signoff`` on a clean checkout of commit f06c0e8 (section 7) gave
-SIGNOFF PASS with ``--record`` for salema_pimc (28 checks; frozen, antenna,
-rebuilt, levels, faults and record not applicable) and salema_pimc_vt (29
-checks; antenna, rebuilt, levels, faults and record not applicable). Its
-sign-off of salema_pimc_meco failed three checks, as section 7 says, and
-its sign-off after the fix of section 7, on the working build at commit
-9fbec37 (``signoff run signoff/salema_pimc_meco.toml -j 8 --record``), gave
-SIGNOFF PASS with 30 checks (antenna, levels, faults and record not
-applicable), frozen, equiv, rtl, rebuilt views and the bench of the patched
-copy among them. The figures of the three blocks against release 1.1:
+``make signoff`` on a clean checkout of commit 13cdfc4 (section 7) gave
+SIGNOFF PASS with ``--record`` for all three configurations: salema_pimc
+(28 checks; frozen, antenna, rebuilt, levels, faults and record not
+applicable), salema_pimc_vt (29 checks; antenna, rebuilt, levels, faults
+and record not applicable) and salema_pimc_meco (30 checks; antenna,
+levels, faults and record not applicable; frozen, equiv, rtl, the rebuilt
+views and the bench of the patched copy among those passed). The figures
+of the three blocks against release 1.1:
 
 ==============================  ============  ============  ============  ============
 Figure (sign-off)               Release 1.1   Base          After Vt ECO  After the
@@ -216,46 +214,73 @@ After the patch::
 7 make signoff on a clean checkout
 ==================================
 
-The checkout of f06c0e8 ran ``make signoff`` with four layout threads (as
-the working build, so that its layout came out the same byte for byte) and
-sign-off at eight cores. Its layout stages had run in the same checkout
-from commit 48cc3a2, whose flow, settings, constraints and RTL equal
-f06c0e8's, and were found up to date. The rest took 163 minutes. Of its 37
-steps 35 passed:
+A first clean checkout, of commit f06c0e8, ran ``make signoff`` with four
+layout threads and sign-off at eight cores, its layout stages having run
+there from commit 48cc3a2 with the same flow, settings, constraints and
+RTL. 35 of its 37 steps passed, and salema_pimc and salema_pimc_vt gave
+SIGNOFF PASS. Two steps failed:
 
 - eco-faults failed on one of its cases: the patch that also moves a spare
   cell left two router violations, and extraction stopped (RCX-0577)
   before the stage wrote its report, so the case failed without the
   message it is checked for. Commit 5a51d3f makes the stage stop on a
-  changed cell before it writes or times anything; ``make eco-faults``
-  then passed all four cases on the working build.
+  changed cell before it writes or times anything.
 - signoff-meco failed its parasitics, power and IR checks: the 16 renamed
   spare flops stood in the DEF with bare brackets, which DEF and SPEF read
   as bus bits, so the extracted parasitics named nets that the netlist
   lacks. Its other 27 checks passed, frozen, equiv and rtl among them.
   Commit 9fbec37 renames them with escaped brackets.
 
-The patch was then made again on the working build from the trial's
-patch, with only the renaming changed (``make meco``; the Vt ECO's inputs
-had not changed in content, so it was not run again): setup +2.38 ps and
-hold +5.05 ps in the flow's timer, as before; the views built from it equal
-the committed ones; the scan flush through all eight chains with the 16
-used spare flops and the reset run of the patched copy passed.
+A second clean checkout, of commit 13cdfc4 (with both fixes), into an
+empty build folder, ran ``env THREADS=4 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record make signoff`` from synthesis to the third sign-off
+in 227 minutes (layout to GDS and the base's own checks in about 30 of
+them, each sign-off 40 to 48). All 37 of its steps passed: the layout, the
+floorplan, spare-reach, target, scan, reset, freeze and mutant checks with
+their fault cases, sign-off of salema_pimc, slack-compare with its fault
+case, the trial patch, eco-faults (all four cases), the Vt ECO with its
+floorplan, target and scan checks, sign-off of salema_pimc_vt, the
+metal-only ECO with its floorplan, target, scan and reset checks, the
+views with their check and its fault cases, and sign-off of
+salema_pimc_meco. All three gave SIGNOFF PASS with ``--record``; the
+figures that they wrote to runs/signoff.csv equal the committed ones, so
+the file did not change. The layout came out as on the working build:
+the same sign-off figures and worst paths for the base and the Vt ECO as
+section 6 lists, the patch's report the same (183 nets touched, setup
++2.38 ps and hold +5.05 ps in the flow's timer), and views equal to the
+committed ones. salema_pimc_meco's figures: setup +9.37 ps, hold +8.20
+ps, 86.79 mW, IR 0.54%, skew 44.6 ps, port skew 13.5 ps, coverage 99.7%
+lines and 98.1% branches.
 
 8 Release run
 =============
 
-The release run, ``signoff run signoff/salema_pimc_meco.toml --release``,
-has not run, so release 1.2 is not made.
+The release run, ``signoff run signoff/salema_pimc_meco.toml --release -j
+8``, ran on commit c379dfa in the clean checkout of section 7, after its
+``make signoff``; c379dfa adds to 13cdfc4 only a probe beside the flow in
+tools/, which no build step runs. It ended in 59 minutes::
+
+    PASS  frozen       7 of 7 items passed, 1104 s
+    PASS  equiv        6 of 6 items passed, 1280 s
+    PASS  rtl          7 of 7 items passed, 2267 s
+    PASS  drc          3 of 3 items passed, 3368 s
+    PASS  mutants      2 of 2 items passed, 3521 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS salema_pimc_meco: 31 passed; not applicable: antenna, levels, faults
+
+Nothing was open, and the record check found its figures within 2% of
+runs/signoff.csv. Its worst setup and hold paths are those of section 6,
+after the patch. Release 1.2 is commit c379dfa, tagged release-1.2.
 
 9 Open
 ======
 
-- salema_pimc_meco's sign-off that passed ran on the working build, not
-  on a clean checkout; a clean-checkout ``make signoff`` of the present
-  sources has not run with the fixes of section 7.
 - The patch changes the wiring of 205 nets on every layer from M1 to M7.
-- The match's cone proofs run in Yosys's SAT solver; eqcheck was not tried
-  for them.
+- The match's cone proofs run in Yosys's SAT solver. eqcheck, run beside
+  the flow on the 317 miters that the trial's match of section 7's clean
+  build left, gave the same verdict on each (tools/README.rst), so it
+  serves there. Taken as the match's prover, it led the match to a larger
+  patch (22 gates of the resynthesis at 34 cut points, against 12 at 20),
+  so the flow keeps Yosys's solver (tools/README.rst).
 - 12 of the 103 spares that the patch used stand more than 25 um from the
   point that the placement sought.

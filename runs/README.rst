@@ -33,8 +33,9 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   O
 10    10_spare_cells      3fd6da8  sign-off, PASS  +14.9      0         +9.4   0         0     15,525 cells
                                    (base); patch
                                    trial -102 ps
-11    11_metal_eco        9fbec37  patch sign-off  +9.4       0         +8.2   0         0     15,755 cells
-                                   PASS (30);
-                                   base, Vt ECO
-                                   PASS (f06c0e8)
+11    11_metal_eco        13cdfc4  clean make      +9.4       0         +8.2   0         0     15,755 cells
+                                   signoff, all
+                                   three PASS;
+                                   release PASS
+                                   (c379dfa)
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================

@@ -23,25 +23,23 @@ drawn from the final DEF by `scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-**Release 1.2 is not made yet; release 1.1 (commit 02ef3e1, tag
-release-1.1) stays the released block.** The block of release 1.2 is built
-and its sign-off passes, but its release run has not run. The state at the
-commit that carries this README (figures from run 11):
-
-- `make signoff` on a clean checkout of commit f06c0e8 rebuilt the block
-  from synthesis to GDS, its Vt-recovery ECO and the metal-only ECO in 163
-  minutes, and gave SIGNOFF PASS with `--record` for salema_pimc (28
-  checks) and salema_pimc_vt (29 checks). Two of its 37 steps failed: one
-  fault case of `make eco-faults` failed for a reason other than the one it
-  is checked for, and the patched block's sign-off failed its parasitics,
-  power and IR checks on the unescaped names of its 16 renamed spare flops
-  (run 11, section 7). Commits 5a51d3f and 9fbec37 mend both.
-- With those fixes, the patch was made again on the working build and
-  `signoff run signoff/salema_pimc_meco.toml --record` gave SIGNOFF PASS
-  with 30 checks: setup +9.4 ps, hold +8.2 ps, 86.79 mW (run 11, section
-  6). `make eco-faults` passed all four cases.
-- Not run: `make signoff` on a clean checkout of the present sources, and
-  the release run of salema_pimc_meco.
+**Release 1.2 is commit c379dfa** (tag release-1.2). The release run of
+the patched block on that commit, `signoff run
+signoff/salema_pimc_meco.toml --release`, gave **SIGNOFF PASS** with
+31 checks passed, the record check among them, and nothing open (run 11,
+section 8). Before it, `make signoff` on a clean checkout of commit 13cdfc4, into an empty build folder, rebuilt the block
+from synthesis to GDS, its Vt-recovery ECO and the metal-only ECO in 227
+minutes, passed all 37 of its steps (the project's own checks and their
+fault cases, the freeze and mutant proofs, the trial patch and the patch's
+fault cases, both ECOs, the views) and gave SIGNOFF PASS with `--record`
+for salema_pimc (28 checks), salema_pimc_vt (29 checks) and
+salema_pimc_meco (30 checks) (run 11, section 7). Commit c379dfa adds to
+13cdfc4 only a probe beside the flow in tools/ (the patch's cone proofs
+again in the equivalence tool), which no build step runs. The commits
+after c379dfa change documents and let the patch's match take the
+equivalence tool as its prover beside the flow (`ECO_PROVER`, which the
+flow leaves unset, so its match is unchanged). Figures below come from that
+clean-checkout run.
 
 Release 1.2 gives the block 1,012 spare cells in 46 modules and adds the
 NLMS_SAT status flag (STATUS bit 3) as a metal-only ECO on them: spare
@@ -70,9 +68,8 @@ What changed against release 1.1, and what it costs:
 
 The targets of the specification are listed below against release 1.2's
 block, after both ECOs, with the run of each figure and release 1.1's in
-brackets. Run 11's sign-off figures of the patched block come from its
-sign-off on the working build at commit 9fbec37, the others from the
-clean-checkout `make signoff` of commit f06c0e8.
+brackets. All come from the clean-checkout `make signoff` of commit
+13cdfc4 (run 11, section 7).
 
 | Target (specification) | Limit | Release 1.2 (1.1) | Run |
 |---|---|---|---|
@@ -190,9 +187,15 @@ describes them and how the chip uses them.
   via layer from M1 to M7, since the router also moves neighbours; no
   approach that holds whole masks was built (run 11, section 4). Holding the
   upper layers by a layer range rerouted the whole block (run 10).
-- The patch's match proves its choices in Yosys's SAT solver; eqcheck was
-  not tried for these cone proofs. The patched block as a whole is proved by
-  sign-off's equiv and rtl checks.
+- The patch's match proves its choices in Yosys's SAT solver. The
+  equivalence tool, run beside the flow on the 317 miters that the trial's
+  match left, gave the same verdict on each, so it serves for these proofs.
+  Taken as the match's prover (after release 1.2, beside the flow), it led
+  the match to a larger patch, 22 gates of the resynthesis at 34 cut points
+  against 12 at 20, because its witnesses leave the inputs that don't
+  matter unset; the flow keeps Yosys's solver, and moving it stays open
+  (tools/README.rst). The patched block as a whole is proved by sign-off's
+  equiv and rtl checks.
 - 12 of the patch's 103 spare cells stand more than 25 um from where the
   placement sought them, since the modules near the register file ran out
   of inverters (run 11, section 4).
@@ -258,8 +261,8 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
     make signoff                   # every result from the sources, sign-off and the own checks
     bash .ci/run                   # what CI runs on every landing
 
-A full sign-off run takes about 40 minutes at eight cores, and
-`make signoff` (block, both ECOs, views, three sign-offs) took 163 minutes
-at four layout threads and eight sign-off cores after its layout stages
+A full sign-off run takes 40 to 48 minutes at eight cores, and
+`make signoff` (block, both ECOs, views, three sign-offs) took 227 minutes
+from an empty build folder at four layout threads and eight sign-off cores
 (run 11, section 7). Only
 the `signoff` command's SIGNOFF PASS counts as signed off.

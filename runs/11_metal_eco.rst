@@ -276,7 +276,7 @@ after the patch. Release 1.2 is commit c379dfa, tagged release-1.2.
 ======
 
 - The patch changes the wiring of 205 nets on every layer from M1 to M7.
-- The match's cone proofs run in Yosys's SAT solver. eqcheck, run beside
+- The match's cone proofs run in Yosys's SAT solver. The equivalence tool, run beside
   the flow on the 317 miters that the trial's match of section 7's clean
   build left, gave the same verdict on each (tools/README.rst), so it
   serves there. Taken as the match's prover, it led the match to a larger

@@ -192,10 +192,10 @@ describes them and how the chip uses them.
   match left, gave the same verdict on each, so it serves for these proofs.
   Taken as the match's prover (after release 1.2, beside the flow), it led
   the match to a larger patch, 22 gates of the resynthesis at 34 cut points
-  against 12 at 20, because its witnesses leave the inputs that don't
-  matter unset; the flow keeps Yosys's solver, and moving it stays open
-  (tools/README.rst). The patched block as a whole is proved by sign-off's
-  equiv and rtl checks.
+  against 12 at 20, likely because its report's witnesses gave only 256
+  of 372 inputs a value and the match sets the rest to 0; the flow keeps
+  Yosys's solver, and moving it stays open (tools/README.rst). The patched
+  block as a whole is proved by sign-off's equiv and rtl checks.
 - 12 of the patch's 103 spare cells stand more than 25 um from where the
   placement sought them, since the modules near the register file ran out
   of inverters (run 11, section 4).

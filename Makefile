@@ -98,6 +98,9 @@ $(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb flow/global_route.tcl fl
 $(RESULTS)/6_final.def: $(RESULTS)/5_1_global_route.odb flow/detailed_route.tcl flow/reports.tcl $(wildcard tools/hooks/*.tcl)
 	$(call run_stage,5_2_detailed_route,$(PNR) $(PNR_FLAGS) flow/detailed_route.tcl)
 
+# The flow's platform folder, as flow/settings.tcl takes it where the
+# environment does not set it
+FLOW_HOME ?= /opt/orfs/flow
 KIT       := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef

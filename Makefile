@@ -263,6 +263,7 @@ $(VT_REPORTS)/after/check_targets.rpt: $(VT_RESULTS)/6_final.def flow/check_targ
 # Metal-only ECO
 # ------------------------------------------------------------
 include eco/eco.mk
+include eco/clamp/clamp.mk
 
 # The patched RTL (eco/) is matched against a routed database of the block
 # and built from its spare cells and wires alone. The trial runs on the
@@ -277,14 +278,14 @@ SPARE_PREFIX  = $(shell printf 'source $(FLOW_SETTINGS)\nputs $$spare_prefix\n' 
 
 # $(1) build folder, $(2) database to patch, $(3) folder of its netlist,
 # DEF and SPEF, $(4) a trial's build folder whose patch is applied as it
-# is. The Vt ECO changes no name, place or connection and keeps the cells
+# is, $(5) the patched RTL's synthesis. The Vt ECO changes no name, place or connection and keeps the cells
 # behind the trial's taps, so the patch proper takes the trial's spares and
 # wires, once its logic is seen to be the trial's.
 define metal_eco_rules
-$(1)/patch/eco_match.json: $(3)/6_final.def $(ECO_SYNTH)/salema_pimc.v scripts/eco_match.py scripts/netlist_sim.py
+$(1)/patch/eco_match.json: $(3)/6_final.def $(5) scripts/eco_match.py scripts/netlist_sim.py
 	@mkdir -p $(1)/patch $(1)/logs
 	@echo "== eco match $(1)"
-	@python3 scripts/eco_match.py $(3)/6_final.v $(ECO_SYNTH)/salema_pimc.v --def $(3)/6_final.def --out $(1)/patch \
+	@python3 scripts/eco_match.py $(3)/6_final.v $(5) --def $(3)/6_final.def --out $(1)/patch \
 	    > $(1)/logs/eco_match.log 2>&1 || (tail -n 30 $(1)/logs/eco_match.log; exit 1)
 
 $(1)/patch/eco_slacks.tsv: $(1)/patch/eco_match.json flow/eco_slacks.tcl
@@ -320,14 +321,14 @@ $(1)/results/6_final.def: $(1)/patch/eco_patch.tcl flow/eco_metal.tcl $(FLOW_MOD
 # register on random states: nothing may be left to add or change.
 $(1)/reports/eco_verify.rpt: $(1)/results/6_final.def scripts/eco_match.py
 	@echo "== eco verify $(1)"
-	@python3 scripts/eco_match.py $(1)/results/6_final.v $(ECO_SYNTH)/salema_pimc.v --out $(1)/verify \
+	@python3 scripts/eco_match.py $(1)/results/6_final.v $(5) --out $(1)/verify \
 	    > $(1)/reports/eco_verify.log 2>&1; status=$$$$?; grep -v "^  cut" $(1)/reports/eco_verify.log; \
 	    [ $$$$status -eq 0 ] && grep -q "added 0, changed 0, removed 0" $(1)/reports/eco_verify.log \
 	    && cp $(1)/reports/eco_verify.log $$@ || (echo "FAIL the patched database differs from the patched RTL"; exit 1)
 endef
 
-$(eval $(call metal_eco_rules,$(TRIAL_BUILD),$(RESULTS)/5_2_route.odb,$(RESULTS)))
-$(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESULTS),$(TRIAL_BUILD)))
+$(eval $(call metal_eco_rules,$(TRIAL_BUILD),$(RESULTS)/5_2_route.odb,$(RESULTS),,$(ECO_SYNTH)/salema_pimc.v))
+$(eval $(call metal_eco_rules,$(MECO_BUILD),$(VT_RESULTS)/6_final.odb,$(VT_RESULTS),$(TRIAL_BUILD),$(ECO_SYNTH)/salema_pimc.v))
 
 .PHONY: eco-trial meco eco-faults
 
@@ -378,6 +379,34 @@ $(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_final.def scripts/def_to_gds.py
 # Metal and via layers whose wires the patch changed, net by net
 $(MECO_REPORTS)/wire_diff.rpt: $(MECO_RESULTS)/6_final.def scripts/def_wire_diff.py
 	python3 scripts/def_wire_diff.py $(VT_RESULTS)/6_final.def $(MECO_RESULTS)/6_final.def --report $@
+
+# ------------------------------------------------------------
+# Metal-only ECO of the clamp
+# ------------------------------------------------------------
+# The clamp patches (eco/clamp) are matched against the block after the
+# NLMS_SAT ECO and built from the spare cells that it left free. The
+# database is final, so the patch picks its spares and wires there, with
+# no trial.
+CLAMP_ECO_BUILD   := $(BUILD)_clamp
+CLAMP_ECO_RESULTS := $(CLAMP_ECO_BUILD)/results
+CLAMP_ECO_REPORTS := $(CLAMP_ECO_BUILD)/reports
+
+$(eval $(call metal_eco_rules,$(CLAMP_ECO_BUILD),$(MECO_RESULTS)/6_final.odb,$(MECO_RESULTS),,$(CLAMP_SYNTH)/salema_pimc.v))
+
+.PHONY: clamp
+
+clamp: $(CLAMP_ECO_RESULTS)/6_final.gds $(CLAMP_ECO_REPORTS)/wire_diff.rpt $(CLAMP_ECO_REPORTS)/eco_verify.rpt
+	@cat $(CLAMP_ECO_BUILD)/patch/eco_spares.rpt $(CLAMP_ECO_REPORTS)/eco_metal.rpt
+	@head -n 20 $(CLAMP_ECO_REPORTS)/wire_diff.rpt
+
+$(CLAMP_ECO_RESULTS)/6_final.gds: $(CLAMP_ECO_RESULTS)/6_final.def scripts/def_to_gds.py
+	@echo "== clamp gds"
+	@$(PYTHON_EXE) scripts/def_to_gds.py $(KIT)/KLayout/asap7.lyt $(CLAMP_ECO_RESULTS)/6_final.def $@ \
+	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram_.*' > $(CLAMP_ECO_BUILD)/logs/gds.log 2>&1 \
+	    || (tail -n 30 $(CLAMP_ECO_BUILD)/logs/gds.log; exit 1)
+
+$(CLAMP_ECO_REPORTS)/wire_diff.rpt: $(CLAMP_ECO_RESULTS)/6_final.def scripts/def_wire_diff.py
+	python3 scripts/def_wire_diff.py $(MECO_RESULTS)/6_final.def $(CLAMP_ECO_RESULTS)/6_final.def --report $@
 
 # ------------------------------------------------------------
 # Hand-off views

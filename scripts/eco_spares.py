@@ -438,14 +438,31 @@ def main():
             arrivals[words[0]] = float(words[2])
             slacks[words[0]] = float(words[1])
 
-    # Free spares by type
+    # Free spares by type. A spare that an earlier patch used keeps its
+    # name, so only one whose data inputs are all still tied is free.
+    def tied(name):
+        cell, pins = netlist.instances.get(name, (None, {}))
+        if cell is None:
+            fail("spare %s is in the DEF but not in the netlist" % name)
+        for pin, net in pins.items():
+            if pin in ("Y", "QN", "Q", "CLK", "SE", "SI"):
+                continue
+            driver = driver_of.get(net)
+            if driver is None or not netlist.instances[driver][0].startswith("TIE"):
+                return False
+        return True
+
     free = {kind: [] for kind in mix}
+    taken_before = 0
     for name, (master, x, y) in components.items():
         if not name.startswith(args.prefix):
             continue
         for kind, spare_master in mix.items():
             if master == spare_master:
-                free[kind].append((name, x, y))
+                if tied(name):
+                    free[kind].append((name, x, y))
+                else:
+                    taken_before += 1
     if not any(free.values()):
         fail("no spare cell found with prefix %s" % args.prefix)
     spare_spot = {name: (x, y) for kind in free for name, x, y in free[kind]}
@@ -834,6 +851,7 @@ def main():
     lines.append("used by type: " + ", ".join("%s %d" % item for item in sorted(counts.items())))
     lines.append("free by type: " + ", ".join("%s %d" % (k, sum(1 for n, _, _ in v if n not in used))
                                               for k, v in sorted(free.items())))
+    lines.append("taken by earlier patches: %d" % taken_before)
     lines.append("picks beyond %.0f um: %d" % (args.reach, far))
     open(os.path.join(args.out, "eco_spares.rpt"), "w").write("\n".join(lines) + "\n")
     taps = sorted({info["net"] for port, info in match["inputs"].items() if "net" in info})

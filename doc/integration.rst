@@ -41,9 +41,10 @@ neighbours' registers against these.
 
 clk (1.2288 GHz) and pclk (100 MHz) are asynchronous. rst_n and presetn are
 asynchronous, low active, and may be released in any order. rst_n must be
-low for at least two core cycles. The core holds its internal reset for 64
-cycles after that and then clears the history for 256 cycles, so the first
-transmit sample should follow rst_n by 330 core cycles or more. In scan
+low for at least two core cycles. presetn must be low for at least two pclk
+cycles. After rst_n rises the core holds its internal reset and then
+clears the history (specification, section 3.4), so the first transmit
+sample should come 330 core cycles after rst_n rises or later. In scan
 shift both clocks are driven by the tester at 100 MHz and scan_en is high.
 The pclk tree is delayed inside the block to the clk tree's mean arrival,
 so the tester should drive both clock pins with one edge.
@@ -130,9 +131,9 @@ The project's constraints count the port budgets from each clock's mean
 arrival at the registers through a helper of the sign-off installation.
 The hand-off SDC stands alone: it names instead the register clock pin
 that the routed database's own written constraints took as that
-reference (u_loop.loop_step[0] for clk and u_apb.prdata[20] for pclk in
-the layout with spare cells, g_cluster[1].u_cluster.coef_shadow[7][10]
-and u_apb.prdata[22] in release 1.1's), and it sets no port driver.
+reference, and it sets no port driver. Both SDC files of the views in the
+repository name the clock pins of u_search.basis_q[1] for clk and
+u_apb.prdata[0] for pclk.
 
 6.2 Check of the views
 ----------------------

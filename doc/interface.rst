@@ -61,20 +61,28 @@ answered, and the later one is the error for adaptation.
 1.3 APB
 -------
 
-Every transfer has wait states while the request crosses into the core and
-back (typically three to five pclk cycles). pstrb selects the bytes written.
+A transfer that goes to the core has wait states while the request crosses
+into the core and back (typically three to five pclk cycles). pstrb selects the bytes written.
 PSLVERR is returned, with PRDATA zero, for any of these:
 
 * an address that no register occupies,
 * a write to a read-only register,
-* any access while the core is in reset, answered without wait states,
+* any access while the core is in reset,
 * a transfer that was waiting for the core when its reset began.
 
+The slave decides on a transfer in its setup phase, so a refusal during a
+core reset has no wait states. An access whose setup phase is sampled at
+one of the first five pclk edges after presetn rises has wait states (up to
+eight), and it ends with PSLVERR if the core is still in reset when the
+slave decides (specification, section 9.3).
+
 An APB reset alone ends any transfer. A write that reached the core before
-it still takes effect. A transfer that the master abandons while its request
-is in the core gets no PREADY, and the slave finishes the handshake with the
-core before it takes the next request. The slave decides on a transfer in
-its setup phase, so a refusal during a core reset has no wait states.
+it still takes effect. An abandon is PSEL falling before PREADY, as a
+master's reset does. PSEL must then stay low for at least one pclk cycle.
+A transfer abandoned while its request is in the core gets no PREADY, and
+the slave finishes the handshake with the core before it takes the next
+request. A new setup phase after an access phase without PREADY is not
+supported.
 
 2 Registers
 ===========
@@ -129,8 +137,9 @@ NLMS_CFG            31:16     DELTA, proportionate gain floor, unsigned
 DLL_CFG             3:0       STEP, loop step in units of 1/1024 sample
 NCO_FCW             23:0      Frequency control word, 2^-24 turn a sample
 APPLY_COUNT         31:0      Sample count at which the apply takes effect
-APPLY_CMD           0         ARM: write 1 to arm; reads 1 while armed
-APPLY_CMD           1         CANCEL: write 1 to disarm (wins over ARM); reads 0
+APPLY_CMD           0         ARM: write 1 to arm, 0 has no effect; reads 1 while armed
+APPLY_CMD           1         CANCEL: write 1 to disarm (wins over ARM), 0 has no
+                              effect; reads 0
 SAMPLE_COUNT        31:0      Sample count of the current period
 STATUS              0         TX_PHASE, sticky: a transmit valid off phase was dropped
 STATUS              1         APPLIED, sticky: an apply took effect
@@ -143,7 +152,8 @@ STATUS              18        ARMED, read only: an apply is armed
 IRQ_ENABLE          15:0      Enables of STATUS bits 15:0 onto irq
 SEARCH_CTRL         0         CLEAR, applied as a single clear (reads 0)
 SEARCH_COUNT        31:0      Windows accumulated since the last clear
-SEARCH_HIGH         7:0       Bits 39:32 of the accumulator whose low word was read last
+SEARCH_HIGH         7:0       Bits 39:32 of the accumulator whose low word was read last,
+                              unsigned (bits 31:8 read as zero)
 APPLIED_COUNT       31:0      Sample count of the last apply
 SEARCH_DELAY[c]     10:0      Candidate delay (0 to 2040, larger values apply as 2040)
 SEARCH_ACC          31:0      Bits 31:0 of acc(c, F) part P at 0x080 + 16c + 8F + 4P,

@@ -134,11 +134,13 @@ Before period 4 and before E0 the held sum is zero and a residual has no tag.
 3.4 Clear and reset
 -------------------
 
-The core's internal reset lasts at least 64 core cycles after rst_n rises
-(it is stretched, so that the APB side always sees it). When it ends, the
-sequencer writes zero to every word of all eight banks in parallel for 256
-cycles (STATUS.CLEARING). No transmit sample is accepted during the reset or
-the clear. The receive path runs during the clear with a held sum of zero.
+The core's internal reset is stretched, so that the APB side always sees
+it. It ends at the 67th or 68th clk edge after rst_n rises, the later one
+when rst_n rises too close to an edge to be sampled by it. The sequencer
+then writes zero to every word of all eight banks in parallel for 256
+cycles (STATUS.CLEARING). The clear ends at the 323rd or 324th edge, which
+is the earliest E0. No transmit sample is accepted during the reset or the
+clear. The receive path runs during the clear with a held sum of zero.
 
 4 Basis generator
 =================
@@ -416,8 +418,9 @@ The outcome where an apply and an adaptation meet is fixed as follows.
 
 * An apply and an NLMS or loop commit at the same period start on one
   register: the applied value is taken.
-* An apply to any register of cluster k at period start X: NLMS and loop
-  results of cluster k from windows before X are discarded.
+* An apply to a register of cluster k (DELAY[k] or a COEF[k][j]) at period
+  start X: NLMS and loop results of cluster k from windows before X are
+  discarded. An apply of CTRL discards nothing.
 * A D or a SEARCH_DELAY above 2040 is applied as 2040.
 * A firmware write to a shadow while an apply is armed: the write is taken if
   it reaches the core before the period start that applies. A write that
@@ -450,10 +453,10 @@ at least two core cycles.
 A core reset alone resets every core register to its reset value, clears the
 history, and restarts the sequencer, which then waits for a new E0. While the
 core is in reset, rx_out_valid is low, tx_valid and rx_in_valid are ignored,
-and the APB slave answers every access with PSLVERR at once. A transfer that
-was waiting for the core when its reset began ends with PSLVERR. The core
-accepts a request only after it has seen the request low since its reset, so
-no refused transfer is carried out afterwards.
+and the APB slave answers every access with PSLVERR (interface, section
+1.3). A transfer that was waiting for the core when its reset began ends
+with PSLVERR. The core accepts a request only after it has seen the request
+low since its reset, so no refused transfer is carried out afterwards.
 
 An APB reset alone resets the APB slave and the interrupt output. The core
 runs on with its configuration, and a write that had reached the core before
@@ -468,6 +471,30 @@ bit. The core's read data register is not reset and changes only when a new
 request is accepted, so data behind an acknowledge in flight stays stable
 across a core reset. A core-in-reset flag and the interrupt cross to pclk
 through two-flop synchronizers.
+
+The latencies at the resets and crossings are listed below. Edges are
+rising edges counted from the event, edge 1 being the first after it, so
+edge k comes within k cycles. A pclk count that follows a clk count starts
+at that clk edge. Of two edges, the later one applies when an asynchronous
+input, or a signal from the other clock, changes too close to an edge to be
+sampled by it.
+
+=======================  ==============================================  ====================
+Event                    Outcome                                         Edges
+=======================  ==============================================  ====================
+rst_n falls              An access whose setup phase is sampled at this  clk 3 or 4, then
+                         edge or later is refused without wait states    pclk 3 or 4
+rst_n falls              PREADY rises, with PSLVERR, for a transfer      clk 3 or 4, then
+                         waiting for the core                            pclk 3 or 4
+rst_n rises              An access whose setup phase is sampled at this  End of the core
+                         edge or later is served                         reset (section 3.4),
+                                                                         then pclk 3 or 4
+STATUS bit or its        irq follows, at the latest with the PREADY of   clk 1, then
+IRQ_ENABLE bit set or    a write that made the change                    pclk 3 or 4
+cleared
+presetn falls            irq is low and the slave idle                   pclk 4 or 5
+presetn rises            The slave decides its first transfer            pclk 6 or 7
+=======================  ==============================================  ====================
 
 9.4 Clock gating
 ----------------
@@ -604,15 +631,15 @@ FF            239 ps          225 ps
 Synthesis and repair map to RVT and LVT only, and the routed block meets
 the Vt mix without SLVT (run 05: RVT 64.1%). The Vt-recovery ECO on the
 closed database therefore recovers leakage. It moves LVT cells outside the
-clock trees to their RVT twins in place, where every scene keeps 35 ps of
-setup slack in the flow's timer and no hold, slew, capacitance or fanout
-figure gets worse. The twins share outline, pins and obstructions, so no
-cell moves and no wire changes. The 35 ps are the routing stage's 5 ps
-and 30 ps for the long nets across the strip, where the flow's extraction
-reads up to 28 ps less delay than sign-off's. In run 06 the ECO moved
-16,671 cells, which gave RVT 80.2% and cut the TT leakage of the standard
-cells from 47.9 to 32.9 uW. The banks draw 1,031 uW of the block's TT
-leakage, so the block's total falls from 1.079 to 1.064 mW.
+clock trees to their RVT twins in place, where every path through the cell
+keeps 30 ps of setup slack at every scene in the flow's timer and no hold,
+slew, capacitance or fanout figure gets worse. The twins share outline,
+pins and obstructions, so no cell moves and no wire changes. The 30 ps
+cover the flow's timer, which read up to 25.1 ps more setup slack than
+sign-off's at an endpoint of the routed block (run 08), and leave room for
+the slews that the swaps change. In run 11 the ECO moved 16,454 cells,
+which gave RVT 78.1%, and the block's TT leakage in sign-off fell from
+1.086 to 1.069 mW, of which the banks draw 1,031 uW.
 
 11 Internal interfaces
 ======================

@@ -83,7 +83,8 @@ Clusters                 3 (from the ID register), D = 14, 91 and 2 with
 Search delays            18, 95, 6 and 594
 NLMS                     m = 3, DELTA = 4096
 Delay-locked loop        On, step 2
-Envelope scale           2, PWA_B slope 4096 and offset 4096, PWA_A at reset
+Envelope scale           2, PWA_B[g] slope 4096 and offset 4096 g (gain
+                         p / 2), PWA_A at reset
 NCO                      NCO_FCW = 3 x 2^18 (3/64 of a turn per sample)
 Transmit                 Uniform noise of +/-9000 per part through the filter
                          (1 2 4 6 7 6 4 2 1) / 16

@@ -144,7 +144,9 @@ SAMPLE_COUNT        31:0      Sample count of the current period
 STATUS              0         TX_PHASE, sticky: a transmit valid off phase was dropped
 STATUS              1         APPLIED, sticky: an apply took effect
 STATUS              2         SEARCH_SAT, sticky: a search accumulator saturated
-STATUS              3         NLMS_SAT, sticky: a committed coefficient update clipped (from release 1.2)
+STATUS              3         NLMS_SAT, sticky: a committed coefficient update clipped,
+                              c + rnd(p, R) outside 18 bits in a part (specification,
+                              section 7.2); from release 1.2
 STATUS              8+k       DLL_BOUND[k], sticky: cluster k's loop held at a D bound
 STATUS              16        RUNNING, read only: the sequencer runs
 STATUS              17        CLEARING, read only: the post-reset clear runs

@@ -344,18 +344,21 @@ in the RTL alike (run 09). m below 4 is not supported.
 
 Release 1.2 adds the sticky flag STATUS.NLMS_SAT (bit 3). A committed
 update that clipped sets it. The update of window T clipped when the sum
-c_j(T + 6) + d_j lies outside [-2^17, 2^17 - 1] for some j in either part,
-where d_j = sat19(rnd(p_j, R_j)) is the step as the engine sends it to the
-cluster. The narrowing to 19 bits leaves every c_j' unchanged, and it hides
-one clip only: with a part of c_j at -2^17, a step of 2^18 or more gives
-2^17 - 1 and is not counted. An update that an apply discards (section 8)
-sets nothing, whether or not it clipped.
+c_j(T + 6) + rnd(p_j, R_j) lies outside [-2^17, 2^17 - 1] for some j in
+either part. An update that an apply discards (section 8) sets nothing,
+whether or not it clipped.
 
-Each cluster registers the clip of every step that it takes, the end of
-its update in flight (the commit or an apply) and a taken commit, one cycle
-late, because the clip settles at the end of the cycle. From these it holds
-a pending bit, which a clipped step sets and the end of the update clears,
-and a commit with the bit set sets NLMS_SAT at edge E0 + 10(T + 7) + 3. The
+The engine sends each step to the cluster as sat19(rnd(p_j, R_j)), which
+leaves every c_j' unchanged, and with it a mark for each part that the
+narrowing cut down to 2^18 - 1. From a part at -2^17 such a step gives a
+narrowed sum of 2^17 - 1, so the cluster counts the mark as a clip. A step
+raised to -2^18 gives a sum below -2^17 from every c_j, which the sum
+shows. Each cluster registers the clip of every step that it takes, the
+mark of every step that it takes, the end of its update in flight (the
+commit or an apply) and a taken commit, one cycle late, because the clip
+settles at the end of the cycle. From these it holds a pending bit, which
+a clipped or marked step sets and the end of the update clears, and a
+commit with the bit set sets NLMS_SAT at edge E0 + 10(T + 7) + 3. The
 bit reads 1 from phase 2 of period T + 7, two edges after an apply at the
 same period start sets STATUS.APPLIED. The steps of window T reach cluster k
 from phase 7 of period T + 5 to phase 4 of T + 6, and the next steps for

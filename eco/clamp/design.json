@@ -72,7 +72,7 @@
       "+test=apply",
       "+test=envelope",
       "+test=nlms_flag",
-      "+test=nlms_divergence +seed=34"
+      "+test=nlms_clamp"
     ]
   },
   "spec": "doc/specification.rst",

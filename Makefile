@@ -174,8 +174,10 @@ reset-sim-fault:
 signoff:
 	bash scripts/signoff_all.sh
 
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
 early: $(RESULTS)/3_3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place.def
 
 equivalence: $(RESULTS)/3_3_place.def
 	$(call run_stage,equivalence,SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt SYNTH_STAGES=$(SYNTH_DIR)/stages \
@@ -187,29 +189,24 @@ clean:
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
-.PHONY: ci-function ci-flow ci-eco-function picture
+.PHONY: ci-function ci-flow picture
 
-# Sign-off's function checks need only the sources.
-ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
+# Sign-off's function checks need only the sources: those of the patched
+# copy that the block is laid out from, with the NLMS_SAT and clamp patches.
+ci-function: clamp-sources
+	signoff run signoff/$(DESIGN)_clamp.toml --only lock,design,bench,mutants,coverage \
 	    -j 6 --out build/signoff/ci_function
 
 ci-flow:
 	bash .ci/flow.sh
 
-# The patched copy of the metal-only ECO: its lock, design and bench
-ci-eco-function: eco-sources
-	signoff run signoff/$(DESIGN)_meco.toml --only lock,design,bench \
-	    -j 6 --out build/signoff/ci_eco_function
-
-# The pictures show the database that is handed off, after the metal-only
-# ECO: by unit, and with the spare cells and those that the patch used.
-PICTURE_DEF ?= $(BUILD)_meco/results/6_final.def
+# The pictures show the database that is handed off, the new run after
+# its Vt-recovery ECO: by unit, and with its spare cells.
+PICTURE_DEF ?= $(BUILD)_clamp_vt/results/6_final.def
 
 picture: $(PICTURE_DEF)
 	python3 scripts/layout_picture.py $(PICTURE_DEF) doc/images/layout_units.png
-	python3 scripts/layout_picture.py $(PICTURE_DEF) doc/images/layout_spares.png \
-	    $(BUILD)_meco/patch/eco_spares.json
+	python3 scripts/layout_picture.py $(PICTURE_DEF) doc/images/layout_spares.png spares
 
 # ------------------------------------------------------------
 # Vt-recovery ECO
@@ -237,11 +234,15 @@ eco: $(VT_RESULTS)/6_final.gds $(VT_REPORTS)/before/check_targets.rpt $(VT_REPOR
 # The cells behind the nets that the metal-only patch taps on its trial
 # stay as they are, and the loads that the patch adds to those nets are on
 # while cells are swapped, so that the patch keeps the slack it needs.
+# VT_KEEP names the folder of that trial's taps and loads; a block that no
+# metal-only patch follows sets it empty.
+VT_KEEP ?= $(TRIAL_BUILD)/patch
+
 $(VT_RESULTS)/6_final.def: $(RESULTS)/5_2_route.odb $(RESULTS)/6_final.spef flow/eco_vt.tcl \
-        flow/reports.tcl flow/plan.tcl $(FLOW_SETTINGS) $(FLOW_MODES) $(TRIAL_BUILD)/patch/eco_taps.txt
+        flow/reports.tcl flow/plan.tcl $(FLOW_SETTINGS) $(FLOW_MODES) $(if $(VT_KEEP),$(VT_KEEP)/eco_taps.txt)
 	$(call run_vt_stage,6_1_eco_vt,FLOW_ECO_SOURCE=$(RESULTS) FLOW_RESULTS=$(VT_RESULTS) \
-	    FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(VT_THREADS) FLOW_ECO_KEEP=$(TRIAL_BUILD)/patch/eco_taps.txt \
-	    FLOW_ECO_LOADS=$(TRIAL_BUILD)/patch/eco_tap_loads.txt \
+	    FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(VT_THREADS) \
+	    FLOW_ECO_KEEP=$(if $(VT_KEEP),$(VT_KEEP)/eco_taps.txt) FLOW_ECO_LOADS=$(if $(VT_KEEP),$(VT_KEEP)/eco_tap_loads.txt) \
 	    $(PNR) $(PNR_FLAGS) flow/eco_vt.tcl)
 
 $(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/6_final.def scripts/def_to_gds.py
@@ -278,7 +279,8 @@ SPARE_PREFIX  = $(shell printf 'source $(FLOW_SETTINGS)\nputs $$spare_prefix\n' 
 
 # $(1) build folder, $(2) database to patch, $(3) folder of its netlist,
 # DEF and SPEF, $(4) a trial's build folder whose patch is applied as it
-# is, $(5) the patched RTL's synthesis. The Vt ECO changes no name, place or connection and keeps the cells
+# is, $(5) the patched RTL's synthesis, $(6) the prefix of the nets that
+# the patch creates, where an earlier patch's nets stand in the database. The Vt ECO changes no name, place or connection and keeps the cells
 # behind the trial's taps, so the patch proper takes the trial's spares and
 # wires, once its logic is seen to be the trial's.
 define metal_eco_rules
@@ -306,7 +308,8 @@ $(1)/patch/eco_patch.tcl $(1)/patch/eco_taps.txt $(1)/patch/eco_tap_loads.txt &:
 	else \
 	    echo "== eco spares $(1)"; \
 	    python3 scripts/eco_spares.py $(1)/patch --def $(3)/6_final.def --netlist $(3)/6_final.v \
-	        --slacks $(1)/patch/eco_slacks.tsv --mix $$(SPARE_MIX) --prefix $$(SPARE_PREFIX)_ --out $(1)/patch \
+	        --slacks $(1)/patch/eco_slacks.tsv --mix $$(SPARE_MIX) --prefix $$(SPARE_PREFIX)_ $(if $(6),--net-prefix $(6)) \
+	        --out $(1)/patch \
 	        > $(1)/logs/eco_spares.log 2>&1 || { tail -n 30 $(1)/logs/eco_spares.log; exit 1; }; \
 	fi
 
@@ -381,26 +384,47 @@ $(MECO_REPORTS)/wire_diff.rpt: $(MECO_RESULTS)/6_final.def scripts/def_wire_diff
 	python3 scripts/def_wire_diff.py $(VT_RESULTS)/6_final.def $(MECO_RESULTS)/6_final.def --report $@
 
 # ------------------------------------------------------------
-# Metal-only ECO of the clamp
+# Metal-only ECO of the clamp, as tried
 # ------------------------------------------------------------
-# The clamp patches (eco/clamp) are matched against the block after the
-# NLMS_SAT ECO and built from the spare cells that it left free. The
-# database is final, so the patch picks its spares and wires there, with
-# no trial.
-CLAMP_ECO_BUILD   := $(BUILD)_clamp
+# The clamp patches (eco/clamp) matched against the block after the
+# NLMS_SAT ECO and built from the spare cells that it left free, with no
+# trial. The patch missed setup at the NLMS (run 12), so the block was laid
+# out anew, and make signoff no longer runs this stage.
+CLAMP_ECO_BUILD   := $(BUILD)_clamp_metal
 CLAMP_ECO_RESULTS := $(CLAMP_ECO_BUILD)/results
 CLAMP_ECO_REPORTS := $(CLAMP_ECO_BUILD)/reports
 
-$(eval $(call metal_eco_rules,$(CLAMP_ECO_BUILD),$(MECO_RESULTS)/6_final.odb,$(MECO_RESULTS),,$(CLAMP_SYNTH)/salema_pimc.v))
+$(eval $(call metal_eco_rules,$(CLAMP_ECO_BUILD),$(MECO_RESULTS)/6_final.odb,$(MECO_RESULTS),,$(CLAMP_SYNTH)/salema_pimc.v,eco_clamp))
 
-.PHONY: clamp
+# The patch's own checks on damaged inputs. The verify on the block before
+# the patch, which is the match's own input, must find the eight new and
+# three changed registers. The NLMS_SAT patch applied a second time must
+# stop on the first of its nets, which the database holds already.
+CLAMP_FAULTS := $(CLAMP_ECO_BUILD)/faults
 
-clamp: $(CLAMP_ECO_RESULTS)/6_final.gds $(CLAMP_ECO_REPORTS)/wire_diff.rpt $(CLAMP_ECO_REPORTS)/eco_verify.rpt
+.PHONY: clamp-metal clamp-metal-faults
+
+clamp-metal-faults: $(CLAMP_ECO_BUILD)/patch/eco_match.json $(MECO_RESULTS)/6_final.def
+	@rm -rf $(CLAMP_FAULTS) && mkdir -p $(CLAMP_FAULTS)/results $(CLAMP_FAULTS)/reports
+	@if grep -q "added 0, changed 0, removed 0" $(CLAMP_ECO_BUILD)/logs/eco_match.log; then \
+	    echo "FAIL unpatched: the block before the clamp patch passed as patched"; exit 1; \
+	elif grep -q "added 8, changed 3, removed 0" $(CLAMP_ECO_BUILD)/logs/eco_match.log; then \
+	    echo "unpatched fails as it must"; \
+	else echo "FAIL unpatched: no such failure"; tail -n 5 $(CLAMP_ECO_BUILD)/logs/eco_match.log; exit 1; fi
+	@if FLOW_THREADS=$(MECO_THREADS) FLOW_ECO_DB=$(MECO_RESULTS)/6_final.odb FLOW_ECO_PATCH=$(MECO_BUILD)/patch/eco_patch.tcl \
+	        FLOW_RESULTS=$(CLAMP_FAULTS)/results FLOW_REPORTS=$(CLAMP_FAULTS)/reports \
+	        $(PNR) $(PNR_FLAGS) flow/eco_metal.tcl > $(CLAMP_FAULTS)/metal.log 2>&1; then \
+	    echo "FAIL patched_twice: the patch passed"; exit 1; \
+	elif grep -q "eco: net .* exists before the patch" $(CLAMP_FAULTS)/metal.log; then \
+	    echo "patched_twice fails as it must"; \
+	else echo "FAIL patched_twice: no such failure"; tail -n 5 $(CLAMP_FAULTS)/metal.log; exit 1; fi
+
+clamp-metal: $(CLAMP_ECO_RESULTS)/6_final.gds $(CLAMP_ECO_REPORTS)/wire_diff.rpt $(CLAMP_ECO_REPORTS)/eco_verify.rpt
 	@cat $(CLAMP_ECO_BUILD)/patch/eco_spares.rpt $(CLAMP_ECO_REPORTS)/eco_metal.rpt
 	@head -n 20 $(CLAMP_ECO_REPORTS)/wire_diff.rpt
 
 $(CLAMP_ECO_RESULTS)/6_final.gds: $(CLAMP_ECO_RESULTS)/6_final.def scripts/def_to_gds.py
-	@echo "== clamp gds"
+	@echo "== clamp metal gds"
 	@$(PYTHON_EXE) scripts/def_to_gds.py $(KIT)/KLayout/asap7.lyt $(CLAMP_ECO_RESULTS)/6_final.def $@ \
 	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram_.*' > $(CLAMP_ECO_BUILD)/logs/gds.log 2>&1 \
 	    || (tail -n 30 $(CLAMP_ECO_BUILD)/logs/gds.log; exit 1)
@@ -409,13 +433,34 @@ $(CLAMP_ECO_REPORTS)/wire_diff.rpt: $(CLAMP_ECO_RESULTS)/6_final.def scripts/def
 	python3 scripts/def_wire_diff.py $(MECO_RESULTS)/6_final.def $(CLAMP_ECO_RESULTS)/6_final.def --report $@
 
 # ------------------------------------------------------------
+# New run on the clamp copy
+# ------------------------------------------------------------
+# The block laid out anew from the patched copy that holds both the
+# NLMS_SAT and the clamp patches, with the same scripts, settings,
+# floorplan and pins, and its Vt-recovery ECO. No metal-only patch follows,
+# so the ECO keeps no taps. RUN_ARGS gives any target of the block, such as
+# the own checks, this run's folders and sources.
+RUN_BUILD   := $(BUILD)_clamp
+RUN_RESULTS := $(RUN_BUILD)/results
+RUN_ARGS     = BUILD=$(RUN_BUILD) RTL_FILES="$(CLAMP_RTL_FILES)" VT_KEEP= THREADS=$(THREADS) \
+               SIGNOFF_CONFIG=signoff/$(DESIGN)_clamp.toml
+
+.PHONY: run-gds run-eco
+
+run-gds: clamp-sources
+	$(MAKE) gds $(RUN_ARGS)
+
+run-eco: clamp-sources
+	$(MAKE) eco $(RUN_ARGS)
+
+# ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
-# Views of the routed block after the metal-only ECO, or of any routed
+# Views of the new run after its Vt-recovery ECO, or of any routed
 # database given by VIEWS_ODB, VIEWS_DEF and VIEWS_GDS. Each timing corner
 # is written in a session of its own. VIEWS_SPEF, when given, replaces the
 # extraction in every corner's session.
-VIEWS_FROM    ?= build/$(DESIGN)_meco/results
+VIEWS_FROM    ?= build/$(DESIGN)_clamp_vt/results
 VIEWS_ODB     ?= $(firstword $(wildcard $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/5_2_route.odb) $(VIEWS_FROM)/6_final.odb)
 VIEWS_DEF     ?= $(VIEWS_FROM)/6_final.def
 VIEWS_GDS     ?= $(VIEWS_FROM)/6_final.gds

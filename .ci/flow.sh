@@ -64,42 +64,51 @@ must_fail() {
 # ------------------------------------------------------------
 # Flow
 # ------------------------------------------------------------
+# The block is laid out from the patched copy that holds the NLMS_SAT and
+# clamp patches; run gives every target that run's folders and sources.
+make clamp-sources > /dev/null || exit 1
+files=$(python3 -c 'import json; print(" ".join(json.load(open("eco/clamp/design.json"))["files"]))') || exit 1
+block=build/salema_pimc_clamp
+run=(BUILD=$block "RTL_FILES=$files" VT_KEEP= THREADS="$threads" SIGNOFF_CONFIG=signoff/salema_pimc_clamp.toml)
+faults=$block/reports/faults
+
 # Placement fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply.
-if step synthesis make synth THREADS="$threads" \
-    && step floorplan make floorplan THREADS="$threads" \
-    && step placement make place THREADS="$threads"; then
+if step synthesis make synth "${run[@]}" \
+    && step floorplan make floorplan "${run[@]}" \
+    && step placement make place "${run[@]}"; then
 
     # The proof runs beside the other checks, which need little of the machine.
-    proof_log=build/salema_pimc/logs/equivalence.out
-    make equivalence THREADS="$threads" > "$proof_log" 2>&1 &
+    mkdir -p $block/logs
+    proof_log=$block/logs/equivalence.out
+    make equivalence "${run[@]}" > "$proof_log" 2>&1 &
     proof=$!
 
-    step early-signoff make early
-    step floorplan-check make check-floorplan THREADS="$threads"
+    step early-signoff make early "${run[@]}"
+    step floorplan-check make check-floorplan "${run[@]}"
 
-    must_fail floorplan-check-faults "^FAIL " make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
-        REPORTS=build/salema_pimc/reports/faults
-    must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan \
-        CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=build/salema_pimc/reports/faults
+    must_fail floorplan-check-faults "^FAIL " make check-floorplan "${run[@]}" \
+        CHECK_CASE=tests/cases/floorplan_faults.tcl REPORTS=$faults
+    must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan "${run[@]}" \
+        CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=$faults
 
     # Reach of the spare cells, on the placed design
-    step spare-reach make spare-reach SPARE_DEF=build/salema_pimc/results/3_3_place.def
-    step spare-reach-faults make spare-reach-fault SPARE_DEF=build/salema_pimc/results/3_3_place.def
+    placed=$block/results/3_3_place
+    step spare-reach make spare-reach "${run[@]}" SPARE_DEF=$placed.def
+    step spare-reach-faults make spare-reach-fault "${run[@]}" SPARE_DEF=$placed.def
 
     # Own checks of targets and of the chains on the placed design, and of
     # the reset behaviour on the RTL; each must also fail on a damaged input.
-    placed=build/salema_pimc/results/3_3_place
-    step target-check make check-targets TARGETS_DEF=$placed.def THREADS="$threads"
-    must_fail target-check-faults "^FAIL placed standard cells" make check-targets TARGETS_DEF=$placed.def \
-        CHECK_CASE=tests/cases/target_faults.tcl REPORTS=build/salema_pimc/reports/faults
-    step scan-shift make scan-sim NETLIST=$placed.v THREADS="$threads"
-    must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads"
-    must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads" \
+    step target-check make check-targets "${run[@]}" TARGETS_DEF=$placed.def
+    must_fail target-check-faults "^FAIL placed standard cells" make check-targets "${run[@]}" TARGETS_DEF=$placed.def \
+        CHECK_CASE=tests/cases/target_faults.tcl REPORTS=$faults
+    step scan-shift make scan-sim "${run[@]}" NETLIST=$placed.v
+    must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault "${run[@]}" NETLIST=$placed.v
+    must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault "${run[@]}" NETLIST=$placed.v \
         SCAN_FAULT=bank_enable
-    must_fail scan-shift-gate-faults "scan shift FAIL" make scan-sim-fault NETLIST=$placed.v THREADS="$threads" \
+    must_fail scan-shift-gate-faults "scan shift FAIL" make scan-sim-fault "${run[@]}" NETLIST=$placed.v \
         SCAN_FAULT=gate_enable
-    step reset-simulation make reset-sim
+    step reset-simulation make clamp-reset-sim
     step reset-simulation-faults make reset-sim-fault
     step freeze-proof make freeze-proof
     must_fail freeze-proof-fault "case slot_past_end failed as expected" make freeze-proof-fault

@@ -285,6 +285,11 @@ set clock_setup_uncertainty 25
 # rest covers the slews that the swaps change.
 set eco_setup_margin    30
 
+# Setup slack in ps that the Vt ECO restores first, with LVT twins, where
+# the routed block misses it. The new run's one endpoint that sign-off
+# failed read 8 ps worse in the flow's timer (run 12).
+set eco_repair_margin   5
+
 # Percent of each slew and capacitance limit kept in hand for extraction
 set slew_margin         10
 set cap_margin          10

@@ -399,6 +399,8 @@ def main():
     parser.add_argument("--mix", required=True,
                         help="spare types as type=master pairs, comma separated")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--net-prefix", default="eco",
+                        help="prefix of the nets that the patch creates, which must be new to the database")
     parser.add_argument("--reach", type=float, default=25.0,
                         help="distance in um beyond which a pick is reported")
     parser.add_argument("--buffer-step", type=float, default=45.0,
@@ -704,7 +706,7 @@ def main():
         for target in match["targets"]:
             if signal == target["output"] and signal not in driver_gate:
                 fail("output %s has no gate" % signal)
-        return "eco_%s" % signal
+        return "%s_%s" % (args.net_prefix, signal)
 
     def signal_spot(signal, toward=None):
         if signal in driver_gate:
@@ -782,7 +784,8 @@ def main():
         "",
     ]
     for name in flop_of.values():
-        tcl.append("set q(%s) [eco_output_net %s QN %s]" % (name, tcl_word(name), tcl_word("eco_q_%s" % name)))
+        tcl.append("set q(%s) [eco_output_net %s QN %s]" % (name, tcl_word(name),
+                                                               tcl_word("%s_q_%s" % (args.net_prefix, name))))
 
     # The loads of a signal that lie far from its driver share one chain of
     # spare buffers, laid towards their centre.
@@ -810,7 +813,7 @@ def main():
             fraction = stage / (stages + 1)
             distance, name, sx, sy = pick("buf", start[0] + (end[0] - start[0]) * fraction,
                                           start[1] + (end[1] - start[1]) * fraction)
-            new_net = "eco_buffer_%d" % len(buffers)
+            new_net = "%s_buffer_%d" % (args.net_prefix, len(buffers))
             tcl.append("eco_connect %s A %s" % (tcl_word(name), tcl_word(net)))
             tcl.append("eco_connect %s Y %s" % (tcl_word(name), tcl_word(new_net)))
             if stage == 1 and signal in match["inputs"] and "net" in match["inputs"][signal]:
@@ -821,6 +824,16 @@ def main():
             tcl.append("eco_connect %s %s %s" % (tcl_word(instance), pin, tcl_word(net)))
     for index, name, spare, distance in picks:
         tcl.append("eco_connect %s Y %s" % (tcl_word(spare), tcl_word(signal_net(gates[index][1]["Y"]))))
+
+    # A net that the patch creates must not exist yet: an earlier patch's
+    # net of the same name would be joined to this one.
+    created = sorted({word.strip("{}") for line in tcl if line.startswith("eco_connect ")
+                      for word in [line.split()[-1]] if word.strip("{}").startswith(args.net_prefix + "_")})
+    check = ["foreach name {%s} {" % " ".join(created),
+             "    if {[$block findNet $name] ne \"NULL\"} { error \"eco: net $name exists before the patch\" }",
+             "}", ""]
+    edits = tcl.index("set ::eco_nets {}")
+    tcl[edits:edits] = check
     for register, spare in flop_of.items():
         # The database keeps the brackets of a flattened name escaped, as
         # the netlist's escaped identifiers and the DEF write them; an

@@ -2,10 +2,12 @@
 # ============================================================
 # layout_picture.py  Placed cells coloured by unit, as PNG
 # ============================================================
-# With the metal-only ECO's eco_spares.json as a third argument, the cells
+# With a metal-only ECO's eco_spares.json as a third argument, the cells
 # are drawn dim, every spare cell as a small cyan square, and the spares
 # that the patch used (the new flops under their RTL names) as larger
-# magenta squares.
+# magenta squares. A later patch's eco_spares.json, as a fourth argument,
+# draws its spares in yellow. The word spares in place of the first file
+# draws the spare cells alone.
 import json
 import re
 import struct
@@ -43,19 +45,26 @@ def colour_of(name):
 
 SPARE = (60, 220, 240)
 USED = (255, 40, 220)
+USED_LATER = (255, 230, 0)
 
 
 def dim(colour):
     return tuple(v // 3 for v in colour)
 
 
-def main(def_path, png_path, marks_path=None, width_px=1200):
-    used = set()
-    if marks_path:
-        marks = json.load(open(marks_path))
-        used = set(marks["gates"]) | set(marks["buffers"]) | set(marks["flops"])
-        if not used:
-            sys.exit("layout_picture: no used spares in %s" % marks_path)
+def read_marks(path):
+    marks = json.load(open(path))
+    used = set(marks["gates"]) | set(marks["buffers"]) | set(marks["flops"])
+    if not used:
+        sys.exit("layout_picture: no used spares in %s" % path)
+    return used
+
+
+def main(def_path, png_path, marks_path=None, later_path=None, width_px=1200):
+    used = read_marks(marks_path) if marks_path and marks_path != "spares" else set()
+    used_later = read_marks(later_path) if later_path else set()
+    if used & used_later:
+        sys.exit("layout_picture: spares used by both patches: %s" % sorted(used & used_later)[:5])
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -82,17 +91,24 @@ def main(def_path, png_path, marks_path=None, width_px=1200):
         if 0 <= row < height_px and 0 <= column < width_px:
             image[row][column] = dim(colour_of(name)) if marks_path else colour_of(name)
         plain = name.replace("\\", "")
-        if marks_path and (plain.startswith("spare_") or plain in used):
-            spares.append((row, column, plain in used))
+        if marks_path and (plain.startswith("spare_") or plain in used or plain in used_later):
+            taken = USED if plain in used else USED_LATER if plain in used_later else None
+            spares.append((row, column, taken))
 
+    if marks_path and not spares:
+        sys.exit("layout_picture: no spare cells in %s" % def_path)
+
+    # Free spares first, so that a used one is drawn over its neighbours
+    spares.sort(key=lambda spare: spare[2] is not None)
     for row, column, taken in spares:
         half = 2 if taken else 1
         for r in range(max(0, row - half), min(height_px, row + half + 1)):
             for c in range(max(0, column - half), min(width_px, column + half + 1)):
-                image[r][c] = USED if taken else SPARE
-    found = sum(1 for _, _, taken in spares if taken)
-    if marks_path and found != len(used):
-        sys.exit("layout_picture: %d of %d used spares found in %s" % (found, len(used), def_path))
+                image[r][c] = taken or SPARE
+    for colour, names in ((USED, used), (USED_LATER, used_later)):
+        found = sum(1 for _, _, taken in spares if taken == colour)
+        if found != len(names):
+            sys.exit("layout_picture: %d of %d used spares found in %s" % (found, len(names), def_path))
 
     raw = b"".join(b"\x00" + bytes(v for pixel in line for v in pixel) for line in image)
 
@@ -109,4 +125,4 @@ def main(def_path, png_path, marks_path=None, width_px=1200):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    main(*sys.argv[1:5])

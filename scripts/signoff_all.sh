@@ -9,6 +9,11 @@ threads=${THREADS:-8}
 passed=0
 failed=0
 failures=()
+skipped=()
+
+# SIGNOFF_CONFIGS names the configurations whose sign-off runs; every
+# build step and own check runs whatever it holds.
+configs=${SIGNOFF_CONFIGS:-salema_pimc_clamp salema_pimc_clamp_vt}
 
 step() {
     local name=$1
@@ -47,10 +52,31 @@ must_fail() {
     fi
 }
 
+# A sign-off that SIGNOFF_CONFIGS leaves out is listed as not run.
+signoff_step() {
+    local name=$1
+    local config=$2
+    if [[ " $configs " == *" $config "* ]]; then
+        step "$name" signoff run "signoff/$config.toml" -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
+    else
+        echo "---- $name"
+        echo "NOT RUN $name: $config is not in SIGNOFF_CONFIGS"
+        skipped+=("$name")
+    fi
+}
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
-if ! step layout make gds THREADS="$threads"; then
+# The block is laid out from the patched copy that holds the NLMS_SAT and
+# clamp patches; run gives every target of the block that run's folders
+# and sources.
+files=$(python3 -c 'import json; print(" ".join(json.load(open("eco/clamp/design.json"))["files"]))') || exit 1
+block=build/salema_pimc_clamp
+run=(BUILD=$block "RTL_FILES=$files" VT_KEEP= THREADS="$threads")
+faults=$block/reports/faults
+
+if ! step layout make run-gds THREADS="$threads"; then
     echo "signoff: no layout, so nothing else runs"
     exit 1
 fi
@@ -58,21 +84,21 @@ fi
 # ------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------
-step floorplan-check make check-floorplan THREADS="$threads"
-must_fail floorplan-check-faults "^FAIL " make check-floorplan CHECK_CASE=tests/cases/floorplan_faults.tcl \
-    REPORTS=build/salema_pimc/reports/faults
-must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan \
-    CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=build/salema_pimc/reports/faults
-step spare-reach make spare-reach
-step spare-reach-faults make spare-reach-fault
-step target-check make check-targets THREADS="$threads"
-must_fail target-check-faults "^FAIL placed standard cells" make check-targets CHECK_CASE=tests/cases/target_faults.tcl \
-    REPORTS=build/salema_pimc/reports/faults
-step scan-shift make scan-sim
-must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault
-must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault SCAN_FAULT=bank_enable
-must_fail scan-shift-gate-faults "scan shift FAIL" make scan-sim-fault SCAN_FAULT=gate_enable
-step reset-simulation make reset-sim
+step floorplan-check make check-floorplan "${run[@]}"
+must_fail floorplan-check-faults "^FAIL " make check-floorplan "${run[@]}" CHECK_CASE=tests/cases/floorplan_faults.tcl \
+    REPORTS=$faults
+must_fail floorplan-check-outline "^FAIL outline of RTL freeze" make check-floorplan "${run[@]}" \
+    CHECK_CASE=tests/cases/outline_fault.tcl REPORTS=$faults
+step spare-reach make spare-reach "${run[@]}"
+step spare-reach-faults make spare-reach-fault "${run[@]}"
+step target-check make check-targets "${run[@]}"
+must_fail target-check-faults "^FAIL placed standard cells" make check-targets "${run[@]}" \
+    CHECK_CASE=tests/cases/target_faults.tcl REPORTS=$faults
+step scan-shift make scan-sim "${run[@]}"
+must_fail scan-shift-faults "scan shift FAIL" make scan-sim-fault "${run[@]}"
+must_fail scan-shift-bank-faults "^bank [0-9].* FAIL" make scan-sim-fault "${run[@]}" SCAN_FAULT=bank_enable
+must_fail scan-shift-gate-faults "scan shift FAIL" make scan-sim-fault "${run[@]}" SCAN_FAULT=gate_enable
+step reset-simulation make clamp-reset-sim
 step reset-simulation-faults make reset-sim-fault
 step freeze-proof make freeze-proof
 must_fail freeze-proof-fault "case slot_past_end failed as expected" make freeze-proof-fault
@@ -83,46 +109,32 @@ must_fail mutant-proof-faults "prove: [0-9]* of [0-9]* proved" python3 tests/mut
 # ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
-step signoff signoff run signoff/salema_pimc.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
+signoff_step signoff salema_pimc_clamp
 
 # The Vt ECO's setup margin rests on the flow's timer reading no more than
-# that margin above sign-off's near the limit.
-step slack-compare make slack-compare THREADS="$threads"
-must_fail slack-compare-faults "slack_compare: FAILED" make slack-compare \
-    SLACK_TABLE=tests/cases/slack_table_fault.tsv REPORTS=build/salema_pimc/reports/faults
+# that margin above sign-off's near the limit, so it needs that sign-off.
+if [[ " $configs " == *" salema_pimc_clamp "* ]]; then
+    step slack-compare make slack-compare "${run[@]}" SLACK_SIGNOFF=build/signoff/salema_pimc_clamp/timing
+    must_fail slack-compare-faults "slack_compare: FAILED" make slack-compare "${run[@]}" \
+        SLACK_TABLE=tests/cases/slack_table_fault.tsv SLACK_SIGNOFF=build/signoff/salema_pimc_clamp/timing REPORTS=$faults
+else
+    echo "NOT RUN slack-compare: it reads the sign-off of salema_pimc_clamp"
+    skipped+=(slack-compare slack-compare-faults)
+fi
 
 # ------------------------------------------------------------
 # Vt-recovery ECO and hand-off views
 # ------------------------------------------------------------
-# The metal-only patch's trial on the block before its Vt ECO, whose taps
-# that ECO keeps, and the patch's own checks on damaged inputs
-step eco-trial make eco-trial THREADS="$threads"
-step eco-faults make eco-faults
-
-eco=build/salema_pimc_vt/results/6_final
-if step eco make eco; then
-    step eco-floorplan-check make check-floorplan CHECK_DB=$eco.odb REPORTS=build/salema_pimc_vt/reports/floorplan
-    step eco-target-check make check-targets TARGETS_DEF=$eco.def REPORTS=build/salema_pimc_vt/reports/targets
-    step eco-scan-shift make scan-sim NETLIST=$eco.v THREADS="$threads"
-    step signoff-eco signoff run signoff/salema_pimc_vt.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
-fi
-
-# ------------------------------------------------------------
-# Metal-only ECO (NLMS_SAT) and the hand-off views
-# ------------------------------------------------------------
-# The patch of the Vt-recovered block, its checks on the patched
-# database and copy, the views from it, and its sign-off
-meco=build/salema_pimc_meco/results/6_final
-if step meco make meco; then
-    step meco-floorplan-check make check-floorplan CHECK_DB=$meco.odb REPORTS=build/salema_pimc_meco/reports/floorplan
-    step meco-target-check make check-targets TARGETS_DEF=$meco.def REPORTS=build/salema_pimc_meco/reports/targets
-    step meco-scan-shift make scan-sim NETLIST=$meco.v THREADS="$threads"
-    step meco-reset-simulation make eco-reset-sim
+eco=${block}_vt/results/6_final
+if step eco make run-eco THREADS="$threads"; then
+    step eco-floorplan-check make check-floorplan "${run[@]}" CHECK_DB=$eco.odb REPORTS=${block}_vt/reports/floorplan
+    step eco-target-check make check-targets "${run[@]}" TARGETS_DEF=$eco.def REPORTS=${block}_vt/reports/targets
+    step eco-scan-shift make scan-sim "${run[@]}" NETLIST=$eco.v
     step views make views
     step views-check make check-views
     step views-check-faults make check-views-fault
-    step signoff-meco signoff run signoff/salema_pimc_meco.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_FLAGS:-}
+    signoff_step signoff-eco salema_pimc_clamp_vt
 fi
 
-echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}, ${#skipped[@]} not run${skipped:+ (${skipped[*]})}"
 [ "$failed" -eq 0 ]

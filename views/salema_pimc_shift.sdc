@@ -58,7 +58,7 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 # ------------------------------------------------------------
 # Budgets count from the register of clk whose clock arrives nearest
 # the mean arrival of clk in this layout.
-set core_edge [list -clock clk -reference_pin [get_pins {u_search.basis_q[1]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.live_mu[0]$_SDFFE_PP0P_/CLK}]]
 # Budgets count from the register of pclk whose clock arrives nearest
 # the mean arrival of pclk in this layout.
 set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb.prdata[0]$_SDFFE_PP0P_/CLK}]]

@@ -241,8 +241,8 @@ them are listed below. Runs 07 and 08 are the run records of release 1.1.
 
 Spare cells and the NLMS_SAT flag as a metal-only ECO were checked against
 the same requirements before layout. The findings and the tests that cover
-them are listed below. Runs 09 and 10 are the run records of this work,
-which is not released yet. A row whose test has not passed says so.
+them are listed below. Runs 09 to 11 are the run records of this work,
+released as 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,62 @@ which is not released yet. A row whose test has not passed says so.
        channel that has none.
      - make spare-reach (19.2 um on the routed base of run 11, limit
        25 um) and its five fault cases, in make signoff and CI
+
+6 Findings for the clamp
+========================
+
+The clip that NLMS_SAT missed, its mend, the metal-only tries and the new
+run were worked through the same cases. The findings and the tests that
+cover them are listed below. Run 12 is the run record of this work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - A part at -2^17 with a step of 2^18 or more: the narrowed step
+       gives a sum of 2^17 - 1, so the committed clip does not set
+       NLMS_SAT.
+     - Serious
+     - The engine marks each part that the narrowing cut down, and the
+       cluster counts a taken, marked step as a clip. A step raised to
+       -2^18 leaves every sum below -2^17, which the sum shows.
+     - test=nlms_clamp of the clamp copy (fails before the mend, passes
+       after); sign-off's bench on the new run (run 12)
+   * - DR-26
+     - A second metal-only patch takes a spare that the first one used, or
+       names a new net as the first one did and joins the two.
+     - Serious
+     - A spare is free only while its data inputs are tied; a patch's nets
+       take a prefix of their own, and the patch stops on a name that the
+       database holds.
+     - make clamp-metal-faults (the NLMS_SAT patch applied twice stops on
+       its first net); the verify of the third try (run 12, section 3)
+   * - DR-27
+     - The mark of the real part settles at the end of the engine's
+       critical path with 7 ps of slack, so no spare-cell patch can take
+       it without a setup miss.
+     - Serious
+     - The block is laid out anew from the clamp copy, after three
+       metal-only tries missed.
+     - Run 12, sections 3 and 4; sign-off of salema_pimc_clamp_vt
+   * - DR-28
+     - The new run's routed block misses setup at one endpoint, since its
+       layout came out otherwise.
+     - Moderate
+     - The Vt ECO first moves the RVT cells on the missing paths to LVT,
+       with hold guarded, and recovers leakage from there.
+     - signoff/pending for the routed block; sign-off of
+       salema_pimc_clamp_vt (run 12)
+   * - DR-29
+     - nlms_clamp makes thirteen runs in the copy's design file, one more
+       than the bench may hold.
+     - Minor
+     - The divergence run at seed 34 moves to the extra runs of the
+       sign-off configurations.
+     - Sign-off's design check on the clamp copy (run 12)

@@ -132,8 +132,8 @@ arrival at the registers through a helper of the sign-off installation.
 The hand-off SDC stands alone: it names instead the register clock pin
 that the routed database's own written constraints took as that
 reference, and it sets no port driver. Both SDC files of the views in the
-repository name the clock pins of u_search.basis_q[1] for clk and
-u_apb.prdata[0] for pclk.
+repository name the clock pins of g_cluster[1].u_cluster.live_mu[0] for
+clk and u_apb.prdata[0] for pclk.
 
 6.2 Check of the views
 ----------------------
@@ -160,12 +160,13 @@ model or record, an unread SDC command and an unread Liberty group), and
 passes only if each of them fails it.
 
 The figures below come from ``make views check-views`` on the database
-that the views in the repository are built from: release 1.2's block, the
-spare base after its Vt-recovery ECO and the metal-only ECO of NLMS_SAT
-(run 11). The abstract equals release 1.0's and 1.1's byte for byte: it
-carries the 209 signal pins and the supply pins VDD and VSS, with all 281
-pin shapes equal to the DEF's, on an outline of 388.800 x 97.200 um. The
-models' slack agrees with the block's own within 0.8 ps at every port. The
+that the views in the repository are built from: the block laid out from
+the copy with the NLMS_SAT and clamp patches, after its Vt-recovery ECO
+(run 12). The abstract equals that of releases 1.0 to 1.2 byte for byte:
+it carries the 209 signal pins and the supply pins VDD and VSS, with all
+281 pin shapes equal to the DEF's, on an outline of 388.800 x 97.200 um.
+The models' slack agrees with the block's own within 0.5 ps at every
+port. The
 worst arcs of each interface and their margins against the budget are
 listed below, in ps. For inputs the arcs are setup and hold, for outputs
 the clock-to-output delay, late and early, with the cell derate.
@@ -173,16 +174,16 @@ the clock-to-output delay, late and early, with the cell derate.
 ======  ===========  =====  =========  =========  =========  ======  ======
 Corner  Ports        Clock  Budget     Late arc   Early arc  Setup   Hold
 ======  ===========  =====  =========  =========  =========  ======  ======
-SS      tx inputs    clk    365 ps     -43.7      224.8      134.6   100.0
-SS      rx inputs    clk    325 ps     -72.4      223.2      203.3   101.6
-SS      rx outputs   clk    325 ps     636.8      451.3      159.9   110.4
-SS      APB inputs   pclk   5 ns       106.8      331.8      4308.3  45.0
-SS      APB outputs  pclk   5 ns       669.0      513.8      4515.9  120.9
-FF      tx inputs    clk    365 ps     -64.8      156.8      286.2   37.6
-FF      rx inputs    clk    325 ps     -74.1      158.0      335.5   36.4
-FF      rx outputs   clk    325 ps     342.9      257.2      323.3   46.8
-FF      APB inputs   pclk   5 ns       42.1       180.5      4558.1  11.3
-FF      APB outputs  pclk   5 ns       335.9      261.8      4664.0  53.9
+SS      tx inputs    clk    365 ps     -78.8      254.4      150.3   90.0
+SS      rx inputs    clk    325 ps     -113.7     250.3      225.1   94.1
+SS      rx outputs   clk    325 ps     593.7      468.6      222.4   108.3
+SS      APB inputs   pclk   5 ns       48.7       358.0      4348.9  36.4
+SS      APB outputs  pclk   5 ns       681.8      522.5      4520.6  112.1
+FF      tx inputs    clk    365 ps     -84.5      184.1      291.2   25.0
+FF      rx inputs    clk    325 ps     -98.9      178.2      345.6   30.9
+FF      rx outputs   clk    325 ps     333.9      271.3      347.0   46.1
+FF      APB inputs   pclk   5 ns       16.6       187.8      4576.3  11.2
+FF      APB outputs  pclk   5 ns       339.5      263.4      4667.5  48.4
 ======  ===========  =====  =========  =========  =========  ======  ======
 
 The clock pins of the same models give the figures below, in ps at no
@@ -193,18 +194,18 @@ least period is the model's, which equals the block's own.
 ======  =====  ==========  =========  ======  =============
 Corner  Clock  Tree early  Tree late  Mean    Least period
 ======  =====  ==========  =========  ======  =============
-SS      clk    306.7       359.4      332.9   811.4
-SS      pclk   372.3       392.9      384.8   778.7
-FF      clk    188.3       217.8      202.4   459.6
-FF      pclk   194.0       204.5      199.9   474.6
+SS      clk    328.8       382.7      352.4   809.4
+SS      pclk   389.0       410.8      402.4   760.6
+FF      clk    203.8       232.1      217.1   458.2
+FF      pclk   200.5       210.8      207.0   465.7
 ======  =====  ==========  =========  ======  =============
 
-Against release 1.1's models (333.2 and 396.7 ps at SS, 201.0 and 205.8 ps
-at FF), the mean arrival of clk is 0.3 ps earlier at SS and 1.4 ps later
-at FF, and that of pclk is 11.9 ps earlier at SS and 5.9 ps earlier at FF,
-since release 1.2 placed its cells anew around the spare modules. Release
-1.1's mean arrivals were earlier than release 1.0's (361.2 and 431.8 ps at
-SS, 219.7 and 222.7 ps at FF), since it added the clock gates of synthesis.
+Against release 1.2's models (332.9 and 384.8 ps at SS, 202.4 and 199.9 ps
+at FF), the mean arrival of clk is 19.5 ps later at SS and 14.7 ps later at
+FF, and that of pclk 17.6 ps later at SS and 7.1 ps later at FF, since the
+new run built its clock tree anew (1,445 tree cells against 1,319).
+Release 1.1's were 333.2 and 396.7 ps at SS and 201.0 and 205.8 ps at FF,
+and release 1.0's 361.2 and 431.8 ps at SS and 219.7 and 222.7 ps at FF.
 A chip that balanced its tree against an earlier release's mean arrivals
 must move the block's clock pins by these amounts, or lose them from the
 port budgets.

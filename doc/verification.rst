@@ -39,21 +39,43 @@ apply           Counts in the future and in the past, marked registers only,
 envelope        Every envelope segment at each scale, full-scale saturation
 ==============  ===============================================================
 
+The block is laid out from a copy whose RTL, model and bench carry the
+patches of eco/ and eco/clamp, since the frozen bench and model stand
+as they are. The copy's bench adds the runs below. Its design file holds
+workload, registers, the reset runs at their first seed, rx_phases,
+delay_loop, enables, tx_gaps, apply, envelope, nlms_flag and nlms_clamp;
+sign-off runs the reset runs at seed 2 and nlms_divergence at seeds 1, 3,
+17, 34, 40, 44 and 47 beside them.
+
+===============  ==============================================================
+Run              Content
+===============  ==============================================================
+nlms_flag        A clipped commit sets NLMS_SAT and irq, four discards by apply
+                 set nothing, a zero step, the write-one-to-clear and its race
+                 with a set, byte lanes
+nlms_clamp       Commits from -2^17 in either part with a step of 388,096,
+                 which the narrowing cuts down to 2^18 - 1 (flag and irq set),
+                 the mirror from 2^17 - 1, and the same update discarded by an
+                 apply at T + 3, T + 6 and T + 7 (flag clear)
+nlms_divergence  The workload with NLMS_SAT cleared at period 3,000 and read
+                 at 4,000; set at every diverging seed and at no converging one
+===============  ==============================================================
+
 2 Results
 =========
 
-The figures below come from the sign-off run of the ECO'd block (run 06,
-commit f9265cf). Bench, coverage and mutants gave the same figures in run 05
-of the block.
+The figures below come from sign-off of the block laid out from the
+patched copy, on a clean checkout of commit 928474e (run 12), whose bench
+carries the runs of section 1 and the patched copy's.
 
 =========================  ======================================
 Item                       Result
 =========================  ======================================
-bench                      12 of 12 runs pass
+bench                      12 of 12 runs and 9 extra runs pass
 bench_sample_cycles        10
 bench_rx_latency_cycles    2
 bench_cancellation_db      11.15
-coverage                   99.6% of lines, 98.0% of branches
+coverage                   99.7% of lines, 98.1% of branches
 mutants                    90% of the draw and of the control
                            mutants; 5 survivors (section 3)
 =========================  ======================================
@@ -290,9 +312,9 @@ Sign-off does not trace scan chains, run the reset in four states or count
 the Vt mix, so the project checks these with its own scripts. Each was seen
 to fail on a damaged input, and ``make signoff`` runs each on its good and
 damaged inputs. A damaged input counts as caught only where the check
-fails with its own failure message. The results below are on the routed
-block of release 1.1 and, where marked, on its ECO'd block, from ``make
-signoff`` on a clean checkout (run 08).
+fails with its own failure message. The results below are on the block
+laid out from the patched copy and, where marked, on its ECO'd block, from
+``make signoff`` on a clean checkout of commit 928474e (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +327,9 @@ signoff`` on a clean checkout (run 08).
      - Traces every chain of the final netlist against the stitch report,
        then flushes 0011 and random bits through all eight with pclk 300 ps
        ahead of clk and 300 ps behind it
-     - 8 chains of 2,143 to 2,144 flops, 16 of 16 chain checks pass, on
-       both blocks; eight kinds of damaged netlist fail, among them one
-       with a synthesized clock gate's test enable tied low
+     - 8 chains of 2,158 flops, 16 of 16 chain checks pass, on both
+       blocks; eight kinds of damaged netlist fail, among them one with a
+       synthesized clock gate's test enable tied low
    * - Bank enables in shift (make scan-sim)
      - ce_in and we_in at the pins of all eight fakeram_256x64 banks,
        through both flushes of the scan shift simulation
@@ -317,13 +339,14 @@ signoff`` on a clean checkout (run 08).
      - RTL from X through both resets and about 40 periods with every
        cluster and the search disabled; every clock gate and bank enable,
        the cluster estimates into the sum and the control outputs
-     - All known; 3 of 3 copies with a removed reset fail
+     - All known on the patched copy (945 core and 90 APB cycles); 3 of 3
+       copies of the frozen RTL with a removed reset fail
    * - Size, Vt mix and leakage (make check-targets)
      - Placed standard cells against the ceiling of the specification's
        limits; share of SLVT and RVT over placed standard cells without
        fill, tap and decap; TT leakage of cells and banks
-     - 100,276 cells; SLVT 0%, RVT 62.7% (79.5% after the ECO); 1.079 mW
-       (1.065 mW after the ECO); the bad input fails all four
+     - 102,634 cells; SLVT 0%, RVT 64.6% (80.2% after the ECO); 1.079 mW
+       (1.064 mW after the ECO); the bad input fails all four
    * - Floorplan and scan (make check-floorplan)
      - Utilization at RTL freeze, outline and its fixed size, bank row,
        keep-outs, pin sides, routing layers, chain count and balance
@@ -337,7 +360,7 @@ signoff`` on a clean checkout (run 08).
      - The flow's setup slack against sign-off's at every endpoint of the
        routed block; the ECO's margin must cover the most that the flow
        reads above sign-off
-     - 24.2 ps, covered by 30 ps; an empty flow table fails
+     - 22 ps, covered by 30 ps; an empty flow table fails
    * - Hand-off views (make check-views)
      - Abstract against the DEF, timing models against the port budgets
        and the block's own slack (doc/integration.rst, section 6.2)
@@ -348,35 +371,26 @@ signoff`` on a clean checkout (run 08).
    * - Spare reach (make spare-reach)
      - Largest distance from a standard cell to its nearest spare module,
        with every module whole and every spare RVT (run 10)
-     - 19.2 um on the base of run 11 against 25 um; 5 of 5 damaged DEFs
-       fail
-   * - Patched copy (make eco-sources)
-     - The patches of eco/ apply to a copy of the frozen sources without
-       fuzz
+     - 19.25 um against 25 um; 5 of 5 damaged DEFs fail
+   * - Patched copy (make eco-sources, make clamp-sources)
+     - The patches of eco/ and then eco/clamp apply to a copy of the frozen
+       sources without fuzz
      - Applies; a damaged patch stops the build
-   * - Reset of the patched copy (make eco-reset-sim)
-     - The four-state reset run above on the patched RTL
-     - All known (945 core and 90 APB cycles checked, run 11)
-   * - Metal-only patch (make eco-trial, make meco)
+   * - Metal-only patches (make eco-trial, make meco, make clamp-metal;
+       outside make signoff since run 12)
      - The register comparison of the base and the patched netlist (no
        register removed or renamed, none new behind a clock gate); a SAT
        proof of every form, cut point and equal net that the patch takes
        (scripts/eco_prove.py); no cell changed, moved or added in the
-       patched database; and the patched database's netlist against the
-       patched RTL's on random states
-     - Pass on the trial and on the patch of run 11 (448 proofs; the
-       patched netlist equals the patched RTL's register by register, with
-       16 registers renamed and none left to add or change); make
-       eco-faults: a patched netlist that lost a base register, a patch
-       that moves a spare cell and the unpatched block offered as patched
-       all fail, and of a true and a false claim the proof holds the first
-       and refutes the second with a counterexample
-   * - Scan shift of the patched block (make scan-sim on the patched
-       netlist)
-     - As above, with the 16 spare flops that the patch renamed in the
-       chains
-     - 8 chains of 2,155 flops, 16 of 16 chain checks and 8 of 8 bank
-       checks pass on the patched block (run 11)
+       patched database, and no new net on an old name; and the patched
+       database's netlist against the patched RTL's on random states
+     - Pass on release 1.2's patch (run 11); make eco-faults: a patched
+       netlist that lost a base register, a patch that moves a spare cell
+       and the unpatched block offered as patched all fail, and of a true
+       and a false claim the proof holds the first and refutes the second
+       with a counterexample. The clamp's third try passed its verify and
+       missed setup (run 12); make clamp-metal-faults: the NLMS_SAT patch
+       applied a second time stops on its first net
 
 The scan shift simulation also watches the chip enable (ce_in) and write
 enable (we_in) pins of every bank through both flushes. Both are active

@@ -11,7 +11,9 @@ in ps, overflow is global routing's over the real tracks, and DRC counts
 the router's and the deck's markers beyond those of stock blocks. Area is
 that of the placed standard cells in um2. A record of each run stands
 beside this table, and runs/signoff.csv holds the figures of the last
-recorded sign-off run of each configuration (all three from run 11).
+recorded sign-off run of each configuration (salema_pimc, salema_pimc_vt
+and salema_pimc_meco from run 11, salema_pimc_clamp and
+salema_pimc_clamp_vt from run 12).
 
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================
 Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   Overflow  DRC   Area (um2)
@@ -38,4 +40,10 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   O
                                    three PASS;
                                    release PASS
                                    (c379dfa)
+12    12_clamp            928474e  clean make      +11.5      0         +6.7   0         0     15,740 cells
+                                   signoff; Vt
+                                   ECO 29 pass,
+                                   rebuilt views
+                                   stale; metal
+                                   tries -68.9 ps
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================

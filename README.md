@@ -10,104 +10,132 @@ receive stream. It is one flat ASAP7 block, `salema_pimc`, with eight
 
 ![Routed design, cells coloured by unit](doc/images/layout_units.png)
 
-The picture shows the hand-off database of release 1.2, the routed block
-after its Vt-recovery ECO and the metal-only ECO of NLMS_SAT (run 11): the
-bank row at the north edge, clusters 0 and 1 (red, orange) in the west,
-NLMS (blue) and the loop engine (purple) in the middle, cluster 2 (yellow)
-and the search correlator (magenta) in the east, basis and NCO (green) in
-the north-west. Below, the same block dimmed, with its 46 spare modules
-(cyan) and the 103 spare cells that the patch used (magenta). Both are
-drawn from the final DEF by `scripts/layout_picture.py` (`make picture`).
+The picture shows the hand-off database: the block laid out from the copy
+with the NLMS_SAT and clamp patches, after its Vt-recovery ECO (run 12).
+The bank row lies at the north edge, clusters 0 and 1 (red, orange) in the
+west, NLMS (blue) and the loop engine (purple) in the middle, cluster 2
+(yellow) and the search correlator (magenta) in the east, basis and NCO
+(green) in the north-west. Below, the same block dimmed, with its 46 spare
+modules (cyan), of which no cell is used. Both are drawn from the final DEF
+by `scripts/layout_picture.py` (`make picture`).
 
-![Spare modules and the spares that the patch used](doc/images/layout_spares.png)
+![Spare modules](doc/images/layout_spares.png)
 
 ## Status
 
-**Release 1.2 is commit c379dfa** (tag release-1.2). The release run of
-the patched block on that commit, `signoff run
-signoff/salema_pimc_meco.toml --release`, gave **SIGNOFF PASS** with
-31 checks passed, the record check among them, and nothing open (run 11,
-section 8). Before it, `make signoff` on a clean checkout of commit 13cdfc4, into an empty build folder, rebuilt the block
-from synthesis to GDS, its Vt-recovery ECO and the metal-only ECO in 227
-minutes, passed all 37 of its steps (the project's own checks and their
-fault cases, the freeze and mutant proofs, the trial patch and the patch's
-fault cases, both ECOs, the views) and gave SIGNOFF PASS with `--record`
-for salema_pimc (28 checks), salema_pimc_vt (29 checks) and
-salema_pimc_meco (30 checks) (run 11, section 7). Commit c379dfa adds to
-13cdfc4 only a probe beside the flow in tools/ (the patch's cone proofs
-again in the equivalence tool), which no build step runs. The commits
-after c379dfa change documents and let the patch's match take the
-equivalence tool as its prover beside the flow (`ECO_PROVER`, which the
-flow leaves unset, so its match is unchanged). Figures below come from that
-clean-checkout run.
+**The block laid out with the clamp change is not yet signed off.**
+`make signoff` on a clean checkout of commit 928474e, into an empty build
+folder, laid the block out anew from the patched copy, ran every own check
+with its fault cases, its Vt ECO and the views. For the handed-off block,
+salema_pimc_clamp_vt, sign-off passed 29 checks and failed one: the views
+committed at 928474e were release 1.2's, and the rebuilt check found the
+new ones unlike them. Commit e690206 commits the new views. The routed
+block before its Vt ECO, salema_pimc_clamp, gave SIGNOFF OPEN with only
+its setup slack open (run 12, section 5). The release run of the handed-off
+block follows on the commit that records these results. Figures below
+come from the clean-checkout run.
 
-Release 1.2 gives the block 1,012 spare cells in 46 modules and adds the
-NLMS_SAT status flag (STATUS bit 3) as a metal-only ECO on them: spare
-cells, existing nets and metal alone, with no cell added, removed, moved,
-resized or swapped, and the base layers, pins, outline, ports and clock
-tree unchanged (sign-off's frozen check). The flag is sticky and
-write-one-to-clear, set when a committed coefficient update clipped, and
-IRQ_ENABLE bit 3 puts it onto irq; firmware clears it after the NLMS has
-settled, so that it marks divergence (specification, section 7.2; run 09).
-The change to RTL, model and bench lives as patches in eco/, which make
-applies to a copy; rtl/, tb/ and model/ stay those of the frozen base.
+The block is laid out anew from the sources with the NLMS_SAT and clamp
+patches (run 12). NLMS_SAT (STATUS bit 3) is set when a committed
+coefficient update clipped, c + rnd(p, R) outside 18 bits in a part, and
+an update that an apply discards sets nothing (specification, section
+7.2). Release 1.2 added the flag as a metal-only ECO, whose cluster judged
+the clip on the step as the engine narrows it to 19 bits, so a part at
+-2^17 with a step of 2^18 or more was not flagged. The engine now marks a
+part that the narrowing cut down, and the cluster counts the mark as a
+clip. The change to RTL, model and bench lives as patches in eco/clamp,
+which make applies to the copy that eco/ makes; rtl/, tb/ and model/ stay
+those of the frozen base, since the bench and the model are locked. The
+bench run nlms_clamp fails on release 1.2's RTL and passes on the new one.
 
-What changed against release 1.1, and what it costs:
+The clamp patches were first built as a metal-only ECO on release 1.2's
+block (`make clamp-metal`). Three tries missed setup at the NLMS engine:
+the real part's mark exists in the block only behind two nets that settle
+at the end of the engine's critical path with 7 ps of slack, so every
+patch needed two gates behind them and loaded them (best try: -68.9 ps at
+the new register, and -5.6 ps at u_nlms.upd_delta[28], which had +7.0 ps).
+The block was therefore laid out anew from the patched copy, with the same
+scripts, settings, floorplan and pins (`make run-gds`), and its Vt ECO
+(`make run-eco`) first swaps the RVT cells on any path that misses 5 ps of
+setup to LVT. The routed block failed sign-off's setup by 3.6 ps at one
+endpoint of the loop engine, which signoff/pending lists; the ECO'd block
+is the one handed off.
 
-- Spare modules of 22 RVT cells on a 30 um grid, placed after global
-  placement, stitched into the scan chains (8 x 2,155 flops); every cell
-  lies within 19.2 um of a module (`make spare-reach`).
-- The base is closed with 140 ps of extra setup margin on the registers
-  whose cones the patch taps, since the clip that the flag captures settles
-  at the end of the block's critical path (run 11, section 2).
-- The Vt ECO keeps the cells behind the patch's taps and swaps with the
-  patch's loads on them; the metal-only ECO is a scripted stage (`make
-  eco-trial`, `make meco`) whose every logic choice is proved (run 11,
-  sections 3 and 4).
-- Cost against release 1.1, sign-off figures of the handed-off block: 2,709 more placed cells (102,985 against 100,276), setup +9.4 against +16.0 ps, hold +8.2 against +10.0 ps, workload power 86.79 against 86.64 mW, RVT 78.1% against 79.5%; IR drop 0.54% against 0.59%.
+The scripts of release 1.2's metal-only ECO (`make eco-trial meco`, with
+its Vt ECO and the base layout of the frozen RTL) and of the clamp's
+metal-only tries (`make clamp-metal clamp-metal-faults`) stay in the tree,
+outside `make signoff` and CI. They run at commit 928474e; release 1.2's
+block is rebuilt exactly at its own commit, c379dfa, since the Vt ECO's
+setup repair came after it.
 
-The targets of the specification are listed below against release 1.2's
-block, after both ECOs, with the run of each figure and release 1.1's in
-brackets. All come from the clean-checkout `make signoff` of commit
-13cdfc4 (run 11, section 7).
+What changed against release 1.2, and what it costs:
 
-| Target (specification) | Limit | Release 1.2 (1.1) | Run |
+- NLMS_SAT counts a step that the narrowing cut down, in either part, and
+  the bench run nlms_clamp covers it (DR-25).
+- The block is a new layout of the patched copy: 102,634 placed cells
+  (102,985), setup +11.5 ps (+9.4), hold +6.7 ps at FF (+8.2), workload
+  power 86.12 mW (86.79), RVT 80.2% (78.1%), TT leakage 1.067 mW (1.069),
+  IR drop 0.77% (0.54%). The 1,012 spare cells are all free again.
+- The Vt ECO first swaps RVT cells on any path that misses 5 ps of setup
+  in the flow's timer to LVT (67 cells here), and the patch script of a
+  metal-only ECO keeps the nets and spares of an earlier patch apart.
+- The abstract is unchanged; the timing models, the SDC's clk reference
+  pin and the mean clock arrivals changed (doc/integration.rst, section
+  6).
+
+The targets of the specification are listed below against the handed-off
+block, with release 1.2's figures in brackets. All come from the
+clean-checkout `make signoff` of commit 928474e (run 12).
+
+| Target (specification) | Limit | New run (1.2) | Run |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS, 5% OCV | setup +9.4 ps, TNS 0 (+16.0 ps) | signoff, run 11 |
-| APB clock | 10 ns | met | signoff, run 11 |
-| Hold, both modes | met at SS, TT and FF | +8.2 ps at FF (+10.0 ps) | signoff, run 11 |
-| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 11 |
-| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 11 |
-| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 11 |
-| NLMS_SAT | set by a committed clip after settling, at every diverging seed and no converging one | as specified (`test=nlms_flag`, `test=nlms_divergence` at 8 seeds) | signoff bench of the patched copy, runs 09 and 11 |
-| Placed cells | corrected plan about 100,000, at most 200,000 | 102,985 (100,276); synthesis 86,811, patched 87,008 | check-targets, run 11 |
-| Spare cells | about 1%, every cell within about 25 um of a module | 1,012 (0.99%), 19.2 um; 103 used by the patch | spare-reach, run 11 |
-| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 11 |
-| Starting utilization | 52% of the area at RTL freeze | 52.1% at freeze; 51.3% for this netlist; die 388.80 x 97.20 um | check-floorplan, run 11 |
-| Outline | 4:1, long axis east-west, fixed at RTL freeze | 4:1, equal to 1.0's and 1.1's, pins and LEF too | check-floorplan, views, run 11 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 78.1% (79.5%) | check-targets, run 11 |
-| TT leakage | reported before and after the ECO | 1.082 mW before the Vt ECO, 1.067 mW after (standard cells 50.7 to 35.4 uW, banks 1,031 uW) | check-targets, run 11 |
-| Scan chains | 8, within 10% | 8 of 2,155 flops, the 16 used spare flops among them, flushed in both clock orders, banks held off | scan-sim, run 11 |
-| Reset in four states | no control output unknown | none, on the base RTL and on the patched copy | reset-sim, eco-reset-sim, run 11 |
-| Static IR drop | at most 3% a rail | 0.54% (3.8 mV) (0.59%) | signoff, run 11 |
-| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff, run 11 |
-| Power | reported | 86.79 mW at TT on the workload (86.6 mW) | signoff, run 11 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.1% branches on the patched copy (99.6%, 98.0% on the base) | signoff, run 11 |
-| Mutants | 85% of 30, 70% of 20 | 90%, 90% on the patched copy; 5 survivors of the base each proved not to change the ports (`make mutant-proof`) | signoff, run 11 |
-| Equivalence | proved | patched block = patched synthesis (sign-off equiv) and patched RTL (sign-off rtl); base and Vt ECO the same against theirs | signoff, run 11 |
-| Metal-only ECO | base layers, pins, outline, ports and clock tree frozen | frozen check passes, the 16 renamed flops excepted; no cell added, moved or resized; 205 nets rewired on M1 to M7 | signoff frozen, make meco, run 11 |
+| Core clock | 813.8 ps at SS, 5% OCV | setup +11.5 ps, TNS 0 (+9.4 ps) | signoff, run 12 |
+| APB clock | 10 ns | met | signoff, run 12 |
+| Hold, both modes | met at SS, TT and FF | +6.7 ps at FF (+8.2 ps) | signoff, run 12 |
+| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 12 |
+| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 12 |
+| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 12 |
+| NLMS_SAT | set by every committed clip, c + rnd(p, R) outside 18 bits, and by no discarded one | as specified (`test=nlms_flag`, `test=nlms_clamp`, `test=nlms_divergence` at 7 seeds) | signoff bench, run 12 |
+| Placed cells | corrected plan about 100,000, at most 200,000 | 102,634 (102,985); synthesis 86,349 | check-targets, run 12 |
+| Spare cells | about 1%, every cell within about 25 um of a module | 1,012 (0.99%), 19.25 um; none used | spare-reach, run 12 |
+| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 12 |
+| Starting utilization | 52% of the area at RTL freeze | 52.1% at freeze; die 388.80 x 97.20 um | check-floorplan, run 12 |
+| Outline | 4:1, long axis east-west, fixed at RTL freeze | 4:1, equal to every release's, pins and LEF too | check-floorplan, views, run 12 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 80.2% (78.1%) | check-targets, run 12 |
+| TT leakage | reported before and after the ECO | 1.079 mW before the Vt ECO, 1.064 mW after (standard cells 48.2 to 33.1 uW, banks 1,031 uW) | check-targets, run 12 |
+| Scan chains | 8, within 10% | 8 of 2,158 flops, flushed in both clock orders, banks held off | scan-sim, run 12 |
+| Reset in four states | no control output unknown | none, on the patched copy | reset-sim, run 12 |
+| Static IR drop | at most 3% a rail | 0.77% (5.4 mV) (0.54%) | signoff, run 12 |
+| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff, run 12 |
+| Power | reported | 86.12 mW at TT on the workload (86.79 mW) | signoff, run 12 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.1% branches | signoff, run 12 |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors each proved not to change the ports (`make mutant-proof`) | signoff, run 12 |
+| Equivalence | proved | the block = its synthesis (sign-off equiv) and the patched RTL (sign-off rtl) | signoff, run 12 |
+| Vt ECO | no cell moved, no wire changed | frozen check passes: 16,166 cells resized, none added, moved or rerouted | signoff frozen, run 12 |
 
 The placed-cell count is about twice the first estimate of 50,000. Every
 register is a scan flop with only an inverted output, and layout adds
 repair, hold and clock tree cells, the 1,012 spares and the cells that the
-patch margin costs. The specification's plan was corrected to about
-100,000 at trial synthesis, with a ceiling of twice that.
+settings' patch margin costs. The specification's plan was corrected to
+about 100,000 at trial synthesis, with a ceiling of twice that.
 
-Release 1.1 (commit 02ef3e1, tag release-1.1) stays buildable: `git
-checkout 02ef3e1 && make signoff` rebuilds it and runs its sign-off.
-Release 1.0 is commit b9c2978 (tag release-1.0).
+### Releases
 
-### Release 1.1
+#### Release 1.2
+
+**Release 1.2 is commit c379dfa** (tag release-1.2): the frozen RTL's
+block with 1,012 spare cells in 46 modules, its Vt-recovery ECO and the
+NLMS_SAT flag as a metal-only ECO on the spares (103 of them used, 205 nets
+rewired on M1 to M7). Its release run, `signoff run
+signoff/salema_pimc_meco.toml --release`, gave SIGNOFF PASS with 31 checks
+and nothing open (run 11, section 8), after `make signoff` on a clean
+checkout of 13cdfc4 gave SIGNOFF PASS for salema_pimc, salema_pimc_vt and
+salema_pimc_meco (run 11, section 7): setup +9.4 ps, hold +8.2 ps at FF,
+86.79 mW on the workload at TT, IR drop 0.54%, 102,985 placed cells. Its
+flag misses the clip of a cut-down step, as above. `git checkout c379dfa
+&& make signoff` rebuilds it.
+
+#### Release 1.1
 
 **Release 1.1 is commit 02ef3e1** (tag release-1.1). The release run of
 the ECO'd block on that commit, `signoff run signoff/salema_pimc_vt.toml
@@ -170,8 +198,8 @@ The targets of release 1.1, figure by figure, are in run 08's record.
 
 ## Hand-off views
 
-`make views` builds the views from the patched database (after the Vt and
-the metal-only ECO) into build/views:
+`make views` builds the views from the new run's database after its Vt
+ECO into build/views:
 the block abstract (LEF), Liberty models at SS and FF (each written in a
 session with that corner alone, from constraints without port drivers),
 the GDS, the netlist with and without physical cells, SPEF at each corner
@@ -183,44 +211,47 @@ describes them and how the chip uses them.
 
 ## Open items
 
-- The metal-only patch changes the wiring of 205 nets on every metal and
-  via layer from M1 to M7, since the router also moves neighbours; no
-  approach that holds whole masks was built (run 11, section 4). Holding the
-  upper layers by a layer range rerouted the whole block (run 10).
-- The patch's match proves its choices in Yosys's SAT solver. The
-  equivalence tool, run beside the flow on the 317 miters that the trial's
-  match left, gave the same verdict on each, so it serves for these proofs.
-  Taken as the match's prover (after release 1.2, beside the flow), it led
-  the match to a larger patch, 22 gates of the resynthesis at 34 cut points
-  against 12 at 20, likely because its report's witnesses gave only 256
-  of 372 inputs a value and the match sets the rest to 0; the flow keeps
-  Yosys's solver, and moving it stays open (tools/README.rst). The patched
-  block as a whole is proved by sign-off's equiv and rtl checks.
-- 12 of the patch's 103 spare cells stand more than 25 um from where the
-  placement sought them, since the modules near the register file ran out
-  of inverters (run 11, section 4).
-- The base's patch margin costs 2,156 placed cells against the spare base
-  of run 10, and the block carries 102,985 cells against 1.1's 100,276.
+- The routed block of the new run misses setup at SS by 3.6 ps at one
+  endpoint of the loop engine (u_loop.operand_slope_real[13]), which
+  signoff/pending lists; its Vt ECO closes it first by 67 LVT swaps, and
+  the ECO'd block is the one handed off (run 12).
+- The clamp change could not be made as a metal-only ECO: three tries
+  missed setup at the NLMS engine, so the block was laid out anew, and its
+  base layers differ from release 1.2's (run 12, section 3). The abstract
+  is unchanged byte for byte; the timing models, the SDC's clk reference
+  pin and the mean clock arrivals changed (doc/integration.rst, section
+  6).
+- `make signoff` now builds and signs off the new run alone. Release 1.2's
+  block with its metal-only ECO, and the clamp's metal-only tries, are
+  built by `make eco-trial meco` and `make clamp-metal`, outside `make
+  signoff` and CI; at commits after c379dfa the Vt ECO's setup repair can
+  change release 1.2's Vt ECO, which its own commit rebuilds exactly.
+- The patch's match (scripts/eco_match.py) proves its choices in Yosys's
+  SAT solver; the equivalence tool serves for these proofs but led the
+  match to a larger patch, so moving it stays open (tools/README.rst).
 - The aims of release 1.1, at most 83.5 mW at TT on the workload and at
   most 91,000 placed cells, are not met (run 08, section 8).
 - Sign-off's rtl check did not reproduce release 1.0's failure on this
   machine at any seed tried, so the requirement that the same runs find
   the differences on 1.0's netlist is not met (run 07).
-- The flow's clock tree puts one buffer behind each of the 404 clock gates
-  of synthesis; building no tree behind them unbalanced the tree (345 ps
-  of skew), so the buffer stays (run 08, section 2).
+- The flow's clock tree puts one buffer behind each of the clock gates of
+  synthesis; building no tree behind them unbalanced the tree (345 ps of
+  skew), so the buffer stays (run 08, section 2).
 - Five mutants survive sign-off's draw, which still counts them. Each is
   proved not to change the block's ports (`make mutant-proof`,
   doc/verification.rst, section 3), from a start of zeros and with the
-  units wired as in the top.
+  units wired as in the top, on the frozen RTL, whose code the patches
+  leave as it is there.
 - The banks are black boxes with a typical-only timing view (10% derate on
   delays and check values), so their timing, power and IR figures are
   estimates.
 - The workload runs NLMS at m = 3, below the supported range, and
   diverges there at 4 of 48 seeds in the model and the design alike (run
   09); the bench runs seed 1.
-- The hold margin at FF is 8.2 ps; sign-off's DRC draws some of its
-  windows a run, not all.
+- The base's patch margin of 140 ps on the registers that release 1.2's
+  patch tapped stays in the flow settings, although no metal-only patch
+  follows the new run.
+- Sign-off's DRC draws some of its windows a run, not all.
 
 ## Layout of the repository
 

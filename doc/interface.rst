@@ -62,7 +62,8 @@ answered, and the later one is the error for adaptation.
 -------
 
 A transfer that goes to the core has wait states while the request crosses
-into the core and back (typically three to five pclk cycles). pstrb selects the bytes written.
+into the core and back (typically three to five pclk cycles). pstrb
+selects the bytes written.
 PSLVERR is returned, with PRDATA zero, for any of these:
 
 * an address that no register occupies,

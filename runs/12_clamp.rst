@@ -158,6 +158,22 @@ Setup passed at every scene (slack 36 of 36 items), the frozen check found
 16,166 cells resized and none added, moved or rerouted, and the bench ran
 its twelve runs and nine extra runs, nlms_clamp among them.
 
+The release run, ``signoff run signoff/salema_pimc_clamp_vt.toml
+--release -j 8``, ran in the same clean checkout on commit 72834e2, which
+adds to 928474e the new views, the recorded figures and documents. It
+ended in 28 minutes::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  frozen       20 of 20 items passed, 400 s
+    PASS  slack        36 of 36 items passed, 512 s
+    PASS  rtl          7 of 7 items passed, 1229 s
+    PASS  mutants      2 of 2 items passed, 1678 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS salema_pimc_clamp_vt: 31 passed; not applicable: antenna, levels, faults
+
+Nothing was open, and the record check found its figures within 2% of
+runs/signoff.csv. Release 1.3 is commit 72834e2, tagged release-1.3.
+
 The figures of the handed-off block against release 1.2's, from sign-off:
 
 ==============================  ============  ============  ============

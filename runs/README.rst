@@ -44,6 +44,9 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   O
                                    signoff; Vt
                                    ECO 29 pass,
                                    rebuilt views
-                                   stale; metal
-                                   tries -68.9 ps
+                                   stale; release
+                                   PASS
+                                   (72834e2);
+                                   metal tries
+                                   -68.9 ps
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================

@@ -23,17 +23,21 @@ by `scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-**The block laid out with the clamp change is not yet signed off.**
-`make signoff` on a clean checkout of commit 928474e, into an empty build
-folder, laid the block out anew from the patched copy, ran every own check
-with its fault cases, its Vt ECO and the views. For the handed-off block,
-salema_pimc_clamp_vt, sign-off passed 29 checks and failed one: the views
-committed at 928474e were release 1.2's, and the rebuilt check found the
-new ones unlike them. Commit e690206 commits the new views. The routed
-block before its Vt ECO, salema_pimc_clamp, gave SIGNOFF OPEN with only
-its setup slack open (run 12, section 5). The release run of the handed-off
-block follows on the commit that records these results. Figures below
-come from the clean-checkout run.
+**Release 1.3 is commit 72834e2** (tag release-1.3). The release run of
+the handed-off block on that commit, `signoff run
+signoff/salema_pimc_clamp_vt.toml --release`, gave **SIGNOFF PASS** with
+31 checks passed, the rebuilt views and the record check among them, and
+nothing open (run 12, section 5). It ran in the clean checkout where
+`make signoff` of commit 928474e, into an empty build folder, had laid the
+block out anew from the patched copy and run every own check with its
+fault cases, its Vt ECO and the views. In that run, sign-off of the
+handed-off block, salema_pimc_clamp_vt, passed 29 checks and failed the
+rebuilt check alone, since the views committed at 928474e were still
+release 1.2's; commit e690206 commits the new ones, which the release run
+found equal to the rebuild. The routed block before its Vt ECO,
+salema_pimc_clamp, gave SIGNOFF OPEN with only its setup slack open. The
+commits after 928474e change documents, views and recorded figures only.
+Figures below come from the clean-checkout run.
 
 The block is laid out anew from the sources with the NLMS_SAT and clamp
 patches (run 12). NLMS_SAT (STATUS bit 3) is set when a committed

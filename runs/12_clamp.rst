@@ -130,7 +130,7 @@ layout, every own check with its fault cases (floorplan, spare reach,
 targets, scan shift, the reset run of the clamp copy, the freeze and mutant
 proofs), slack-compare, the Vt ECO with its checks and the views with
 their check and fault cases passed, and they came out as on the working
-build. The layout took 12 minutes.
+build. The layout took 12 minutes, and the whole run 94.
 
 Sign-off of the routed block, salema_pimc_clamp, ended in SIGNOFF OPEN:
 27 checks passed and slack stands open on the pending row, as the probe

@@ -269,7 +269,7 @@ describes them and how the chip uses them.
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, report and check scripts |
 | `scripts/` | GDS merge, layout picture, scan chain tracer, `make signoff` driver |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
-| `eco/` | The NLMS_SAT change as patches to RTL, model and bench, with its design file |
+| `eco/` | The NLMS_SAT change as patches to RTL, model and bench, with its design file; `eco/clamp/` the clamp change on top, with the design file that the block is laid out from |
 | `runs/` | Table of runs, a record of each run that decided something, `signoff.csv` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | `tests/` | Scan and reset simulations, and bad inputs that the own checks must reject |
@@ -280,24 +280,30 @@ The project needs the machine's sign-off command `signoff`, and the
 synthesis, layout, simulation and equivalence tools named in
 tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
 
-    make synth floorplan place     # synthesis through detailed placement
+    make clamp-sources clamp-synth # patched copy (eco/, then eco/clamp), and its synthesis
+    make run-gds run-eco           # the block laid out from the patched copy, and its Vt ECO
+    make views check-views         # hand-off views of the Vt-ECO block, and their check
+    make signoff                   # every result from the sources, sign-off and the own checks
+    bash .ci/run                   # what CI runs on every landing
+
+Any target of the block takes the new run's folders and sources from
+RUN_ARGS, as in `make check-floorplan BUILD=build/salema_pimc_clamp ...`
+(scripts/signoff_all.sh). The frozen RTL's own layout and release 1.2's
+metal-only ECO stay buildable:
+
+    make synth floorplan place     # synthesis through detailed placement, frozen RTL
     make cts route gds             # clock trees, routing, GDS
     make check-floorplan early     # floorplan and scan check, early sign-off
     make equivalence               # placed netlist against the RTL
     make freeze-proof              # NLMS unit against release 1.0, from reset
     make slack-compare             # flow against sign-off slack, for the ECO margin
     make spare-reach               # distance from any cell to its nearest spare module
-    make eco-sources eco-synth     # patched copy of the sources, and its synthesis
-    make eco-trial                 # metal-only patch of the block before its Vt ECO
-    make eco                       # Vt-recovery ECO on the routed block, trial taps kept
-    make meco                      # metal-only patch of the block after its Vt ECO
-    make eco-faults eco-reset-sim  # the patch's fault cases; reset run of the patched copy
-    make views check-views         # hand-off views and their check
-    make signoff                   # every result from the sources, sign-off and the own checks
-    bash .ci/run                   # what CI runs on every landing
+    make eco-sources eco-synth     # NLMS_SAT copy of the sources, and its synthesis
+    make eco-trial eco meco        # release 1.2's trial patch, Vt ECO and metal-only ECO
+    make clamp-metal               # the clamp's third metal-only try on release 1.2's block
 
 A full sign-off run takes 40 to 48 minutes at eight cores, and
-`make signoff` (block, both ECOs, views, three sign-offs) took 227 minutes
-from an empty build folder at four layout threads and eight sign-off cores
-(run 11, section 7). Only
+`make signoff` (the new run, its Vt ECO, views, two sign-offs) took 94
+minutes from an empty build folder at four layout threads and eight
+sign-off cores (run 12, section 5). Only
 the `signoff` command's SIGNOFF PASS counts as signed off.

@@ -199,7 +199,11 @@ Router violations, DRC          0, 0          0, 0          0, 0
 - The routed block stays open on its setup slack (signoff/pending); the
   handed-off block is the one after the Vt ECO.
 - The metal-only tries and release 1.2's chain are outside make signoff
-  and CI; they run at commit 928474e, and release 1.2 exactly at c379dfa.
+  and CI. Release 1.2's chain runs as released at c379dfa. The third try
+  ran in the working tree with the scripts of 928474e but for the Vt ECO's
+  setup repair; from 928474e on, that repair also acts on the frozen RTL's
+  block, so make eco meco clamp-metal there builds on a slightly different
+  block, which was not run.
 - The 48-seed step study of run 09 was not repeated: its clip counts were
   the model's, by the clip of c + rnd(p, R), so they stand for the flag as
   it is now.

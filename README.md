@@ -68,9 +68,13 @@ is the one handed off.
 The scripts of release 1.2's metal-only ECO (`make eco-trial meco`, with
 its Vt ECO and the base layout of the frozen RTL) and of the clamp's
 metal-only tries (`make clamp-metal clamp-metal-faults`) stay in the tree,
-outside `make signoff` and CI. They run at commit 928474e; release 1.2's
-block is rebuilt exactly at its own commit, c379dfa, since the Vt ECO's
-setup repair came after it.
+outside `make signoff` and CI. Release 1.2's chain runs as released at its
+own commit, c379dfa. The clamp's third try ran in the working tree with
+the scripts of commit 928474e but for the Vt ECO's setup repair, which
+came after it. From 928474e on, that repair also acts on the frozen RTL's
+block, whose routed setup slack is +2.5 ps in the flow's timer, so `make
+eco meco clamp-metal` there builds on a slightly different block; that was
+not run.
 
 What changed against release 1.2, and what it costs:
 

@@ -15,7 +15,9 @@ Port                Width  Dir  Function
 tx_valid            1      in   Transmit sample valid, one every ten core cycles
 tx_i, tx_q          16     in   Transmit sample, two's complement
 **South**
-rx_in_valid         1      in   Receive sample valid, once a period at a fixed phase
+rx_in_valid         1      in   Receive sample valid, any cycle; every sample is
+                                answered, and the last of a period is the error
+                                (section 1.2)
 rx_in_i, rx_in_q    16     in   Receive sample
 rx_out_valid        1      out  Residual valid, two cycles after rx_in_valid
 rx_out_i, rx_out_q  16     out  Residual, sat16(rx_in - estimate)
@@ -51,12 +53,12 @@ word.
 1.2 Receive
 -----------
 
-rx_in_valid may come at any fixed phase of the period. rx_out_valid follows
+rx_in_valid may come in any cycle of the period. rx_out_valid follows
 it by exactly two cycles, and rx_out carries sat16(rx_in - H), where H is
 the held estimate of section 3.3 of the specification. Before E0 and in the
 first four periods H is zero. While the core is in reset rx_out_valid is low
-and rx_in_valid is ignored. Two receive samples in one period are both
-answered, and the later one is the error for adaptation.
+and rx_in_valid is ignored. Every receive sample is answered, and the last
+of a period is the error for adaptation.
 
 1.3 APB
 -------

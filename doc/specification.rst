@@ -77,9 +77,9 @@ reset, whether or not transmit samples arrive.
 
 The transmit sample of period n, x[n], is the tx_i and tx_q pair sampled at
 edge E0 + 10n with tx_valid high. If tx_valid is low at that edge, x[n] is
-zero. A tx_valid sampled high at any other edge after E0 is dropped and sets
-STATUS.TX_PHASE. Before E0, and during the core reset and the clear,
-tx_valid is ignored and sets nothing.
+zero. A tx_valid sampled high at any other edge X after E0 is dropped and
+sets STATUS.TX_PHASE at edge X + 2. Before E0, and during the core reset
+and the clear, tx_valid is ignored and sets nothing.
 
 3.2 Bank slots
 --------------
@@ -285,7 +285,7 @@ and the step S = DLL_CFG.STEP:
 
 D and mu are those in force in period T + 6, and the result is committed at
 the start of period T + 7. A committed result with bound set also sets
-STATUS.DLL_BOUND[k].
+STATUS.DLL_BOUND[k] at edge E0 + 10(T + 7) + 2.
 
 7 Adaptation
 ============
@@ -392,9 +392,10 @@ and e[T] exists, each of the sixteen 40-bit accumulators takes
     acc(c, F).Q = sat40(acc + F.I * e.Q - F.Q * e.I)
 
 for streams F in {A, B}, committed at the start of period T + 7, and
-SEARCH_COUNT increments. A saturation sets STATUS.SEARCH_SAT. An applied
-SEARCH_CTRL.CLEAR zeroes the accumulators and the count at the start of its
-period X, and contributions of windows before X are discarded.
+SEARCH_COUNT increments. A saturation in window T sets STATUS.SEARCH_SAT at
+edge E0 + 10(T + 7) + 2. An applied SEARCH_CTRL.CLEAR zeroes the
+accumulators and the count at the start of its period X, and contributions
+of windows before X are discarded.
 
 8 Configuration and apply
 =========================

@@ -112,7 +112,12 @@ Transmit                 Uniform noise of +/-9000 per part through the filter
                          (1 2 4 6 7 6 4 2 1) / 16
 Receive terms            Third order at 24.25 samples, gain (1400, -800)/4096;
                          third order at 101.5, (-500, 700)/4096; linear at 12,
-                         (60, 90)/4096; third order at 600.75, (200, 150)/4096
+                         (60, 90)/4096; third order at 600.75, (200, 150)/4096.
+                         Each term is x min(\|x\|^2, 2^28) / 2^27 (third
+                         order) or x (linear) of transmit sample x, rotated by
+                         the NCO phase of that sample, and a fractional delay
+                         interpolates linearly between neighbouring samples,
+                         each step rounded down.
 Receive noise            Uniform, +/-20 per part
 Receive phase            Drawn from the seed (8 at seed 1)
 Length                   4000 periods, cancellation over the last 500

@@ -98,6 +98,15 @@ $(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_1_cts.odb flow/global_route.tcl fl
 $(RESULTS)/6_final.def: $(RESULTS)/5_1_global_route.odb flow/detailed_route.tcl flow/reports.tcl $(wildcard tools/hooks/*.tcl)
 	$(call run_stage,5_2_detailed_route,$(PNR) $(PNR_FLAGS) flow/detailed_route.tcl)
 
+# The routed block keeps the routing stage's setup margin and meets hold
+# in the flow's timer, or the flow stops before GDS and the Vt ECO.
+$(REPORTS)/check_routed.rpt: $(RESULTS)/6_final.def flow/check_routed.tcl $(FLOW_MODES)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== 5_3_check_routed"
+	@$(PNR) $(PNR_FLAGS) flow/check_routed.tcl > $(LOGS)/5_3_check_routed.log 2>&1 || \
+	    { cat $@ 2>/dev/null || tail -n 40 $(LOGS)/5_3_check_routed.log; rm -f $@; exit 1; }
+	@cat $@
+
 # The flow's platform folder, as flow/settings.tcl takes it where the
 # environment does not set it
 FLOW_HOME ?= /opt/orfs/flow
@@ -106,7 +115,7 @@ KIT_LEFS  := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_
              $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
 KIT_GDS   := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def scripts/def_to_gds.py
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(REPORTS)/check_routed.rpt scripts/def_to_gds.py
 	$(call run_stage,6_gds,$(PYTHON_EXE) scripts/def_to_gds.py $(KIT)/KLayout/asap7.lyt \
 	    $(RESULTS)/6_final.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram_.*')
 
@@ -138,6 +147,14 @@ spare-reach: $(SPARE_DEF)
 
 spare-reach-fault: $(SPARE_DEF)
 	python3 tests/cases/spare_faults.py $(BUILD)/spare_faults $(SPARE_ARGS)
+
+# Routed timing again, and on a block that CHECK_CASE damages first
+.PHONY: check-routed
+check-routed: $(RESULTS)/6_final.def
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== check_routed"
+	@CHECK_CASE=$(CHECK_CASE) $(PNR) $(PNR_FLAGS) flow/check_routed.tcl > $(LOGS)/check_routed.log 2>&1; \
+	    status=$$?; cat $(REPORTS)/check_routed.rpt 2>/dev/null || tail -n 20 $(LOGS)/check_routed.log; exit $$status
 
 # Vt mix and TT leakage, which sign-off does not measure
 TARGETS_DEF ?= $(RESULTS)/6_final.def
@@ -238,7 +255,7 @@ eco: $(VT_RESULTS)/6_final.gds $(VT_REPORTS)/before/check_targets.rpt $(VT_REPOR
 # metal-only patch follows sets it empty.
 VT_KEEP ?= $(TRIAL_BUILD)/patch
 
-$(VT_RESULTS)/6_final.def: $(RESULTS)/5_2_route.odb $(RESULTS)/6_final.spef flow/eco_vt.tcl \
+$(VT_RESULTS)/6_final.def: $(RESULTS)/5_2_route.odb $(RESULTS)/6_final.spef $(REPORTS)/check_routed.rpt flow/eco_vt.tcl \
         flow/reports.tcl flow/plan.tcl $(FLOW_SETTINGS) $(FLOW_MODES) $(if $(VT_KEEP),$(VT_KEEP)/eco_taps.txt)
 	$(call run_vt_stage,6_1_eco_vt,FLOW_ECO_SOURCE=$(RESULTS) FLOW_RESULTS=$(VT_RESULTS) \
 	    FLOW_REPORTS=$(VT_REPORTS) FLOW_THREADS=$(VT_THREADS) \

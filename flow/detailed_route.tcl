@@ -32,6 +32,8 @@ detailed_route \
     -top_routing_layer $max_routing_layer \
     -output_drc $reports/5_2_route_drc.rpt \
     -verbose 1
+
+# Timing repair on the extracted routes
 source_hook routed_repair
 
 check_antennas -report_file $reports/5_2_antenna.rpt

@@ -116,6 +116,16 @@ report_timing_summary $reports/eco_vt_timing_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_vt_limits_before.rpt
 set vt_before [report_vt_mix $block $reports/eco_vt_mix_before.rpt]
 
+# The ECO only recovers leakage, so the routed block must already meet
+# setup and hold at every scene.
+foreach scene [dict keys $scenes] {
+    lassign [dict get $before $scene] setup_wns setup_tns hold_wns
+    if {$setup_wns < 0 || $hold_wns < 0} {
+        error [format "the routed block misses timing at %s (setup %.2f ps, hold %.2f ps)" \
+            $scene $setup_wns $hold_wns]
+    }
+}
+
 # ------------------------------------------------------------
 # Twins
 # ------------------------------------------------------------
@@ -212,99 +222,6 @@ if {[info exists ::env(FLOW_ECO_KEEP)] && $::env(FLOW_ECO_KEEP) ne ""} {
         }
     }
     puts "[dict size $patch_cone] cells behind the patch's taps stay as they are"
-}
-
-# ------------------------------------------------------------
-# Setup repair
-# ------------------------------------------------------------
-# Where the routed block misses the repair margin, RVT cells on the paths
-# through the missing endpoints go to their LVT twins first, in rounds, so
-# that the recovery starts from a closed block. A cell whose hold would fall
-# under both its old value and the hold margin returns to RVT.
-proc inst_slack {inst} {
-    set setup 1e9
-    set hold  1e9
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-        set pin [sta::find_pin [$iterm getName]]
-        if {$pin eq "NULL"} continue
-        set value [get_property $pin slack_max]
-        if {[string is double -strict $value]} { set setup [expr {min($setup, $value)}] }
-        set value [get_property $pin slack_min]
-        if {[string is double -strict $value]} { set hold [expr {min($hold, $value)}] }
-    }
-    return [list $setup $hold]
-}
-
-proc drives_clock {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getNet] getSigType] eq "CLOCK" || [sta::is_clock [sta::find_pin [$iterm getName]]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc worst_setup {} {
-    set worst 1e9
-    foreach scene [dict keys $::scenes] {
-        set worst [expr {min($worst, [worst_slack -max -corner $scene])}]
-    }
-    return $worst
-}
-
-set slower {}
-dict for {fast slow} $twins {
-    dict set slower $slow $fast
-}
-set repaired {}
-set repair_rounds 0
-while {[worst_setup] < $eco_repair_margin && $repair_rounds < 10} {
-    incr repair_rounds
-    set batch {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [is_physical $master] || [vt_of $master] ne "RVT"} continue
-        if {![dict exists $slower [$master getName]] || [$inst isDoNotTouch]} continue
-        lassign [inst_slack $inst] setup hold
-        if {$setup < $eco_repair_margin && ![drives_clock $inst]} {
-            lappend batch [list $inst [$master getName] $setup $hold]
-        }
-    }
-    if {![llength $batch]} break
-    foreach entry $batch {
-        lassign $entry inst master
-        if {![replace_cell [$inst getName] [dict get $slower $master]]} {
-            error "cannot replace [$inst getName] by [dict get $slower $master]"
-        }
-    }
-    foreach entry $batch {
-        lassign $entry inst master old_setup old_hold
-        lassign [inst_slack $inst] setup hold
-        if {$hold < min($old_hold, $hold_margin)} {
-            replace_cell [$inst getName] $master
-        } else {
-            lappend repaired [list $inst $master $old_setup $setup]
-        }
-    }
-    puts [format "setup repair round %d: %d cells to LVT, worst setup %.2f ps" \
-        $repair_rounds [llength $repaired] [worst_setup]]
-}
-if {[worst_setup] < 0} {
-    error [format "setup repair left %.2f ps after %d rounds" [worst_setup] $repair_rounds]
-}
-set out [open $reports/eco_vt_repair.rpt w]
-puts $out [format "%-70s %-26s %10s %10s" cell "master before" "setup ps" "after"]
-foreach entry $repaired {
-    lassign $entry inst master old_setup setup
-    puts $out [format "%-70s %-26s %10.1f %10.1f" [$inst getName] $master $old_setup $setup]
-}
-puts $out [format "%d cells to LVT in %d rounds, worst setup %.2f ps" [llength $repaired] $repair_rounds [worst_setup]]
-close $out
-if {[llength $repaired]} {
-    set before [scene_figures]
-    report_timing_summary $reports/eco_vt_timing_repaired.rpt
 }
 
 set candidates {}
@@ -546,8 +463,6 @@ foreach flavour {RVT LVT SLVT other} {
     puts $out [format "%-32s %10d %10d" $flavour [dict get $vt_before $flavour] [dict get $vt_after $flavour]]
 }
 puts $out ""
-puts $out [format "%-32s %10d" "RVT cells to LVT, setup repair" [llength $repaired]]
-puts $out [format "%-32s %10d" "LVT cells after the repair" [expr {[dict get $vt_before LVT] + [llength $repaired]}]]
 puts $out [format "%-32s %10d" "  clock cells, kept" [dict get $excluded clock]]
 puts $out [format "%-32s %10d" "  dont_touch, kept" [dict get $excluded dont_touch]]
 puts $out [format "%-32s %10d" "  behind the patch's taps, kept" [dict get $excluded patch_cone]]

@@ -248,11 +248,16 @@ set pclk_delay_limit    40
 # ------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------
-# Margins in ps, held at every stage from the clock tree on
+# Margins in ps, held from the clock tree to global route. The routed
+# block must keep route_setup_margin in the flow's timer (check_routed.tcl).
 set cts_setup_margin    10
 set route_setup_margin  5
 set hold_margin         12
 set hold_buffer_percent 30
+
+# Repair on the extracted routes mends hold only where it fails, since
+# aiming at hold_margin there took eight times the hold buffers (run 13).
+set routed_hold_margin  0
 
 # Hold into the banks is repaired at global route against a clock
 # uncertainty of 18 ps on their clock pins, the specification's 8 ps and
@@ -284,11 +289,6 @@ set clock_setup_uncertainty 25
 # block, clock gate enables included (make slack-compare, run 08); the
 # rest covers the slews that the swaps change.
 set eco_setup_margin    30
-
-# Setup slack in ps that the Vt ECO restores first, with LVT twins, where
-# the routed block misses it. The new run's one endpoint that sign-off
-# failed read 8 ps worse in the flow's timer (run 12).
-set eco_repair_margin   5
 
 # Percent of each slew and capacitance limit kept in hand for extraction
 set slew_margin         10

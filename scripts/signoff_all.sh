@@ -84,6 +84,9 @@ fi
 # ------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------
+step routed-check make check-routed "${run[@]}"
+must_fail routed-check-faults "^FAIL setup func_ss" make check-routed "${run[@]}" \
+    CHECK_CASE=tests/cases/routed_faults.tcl REPORTS=$faults
 step floorplan-check make check-floorplan "${run[@]}"
 must_fail floorplan-check-faults "^FAIL " make check-floorplan "${run[@]}" CHECK_CASE=tests/cases/floorplan_faults.tcl \
     REPORTS=$faults

@@ -162,7 +162,7 @@ passes only if each of them fails it.
 The figures below come from ``make views check-views`` on the database
 that the views in the repository are built from: the block laid out from
 the copy with the NLMS_SAT and clamp patches, after its Vt-recovery ECO
-(run 12). The abstract equals that of releases 1.0 to 1.2 byte for byte:
+(run 13). The abstract equals that of releases 1.0 to 1.2 byte for byte:
 it carries the 209 signal pins and the supply pins VDD and VSS, with all
 281 pin shapes equal to the DEF's, on an outline of 388.800 x 97.200 um.
 The models' slack agrees with the block's own within 0.5 ps at every
@@ -178,12 +178,12 @@ SS      tx inputs    clk    365 ps     -78.8      254.4      150.3   90.0
 SS      rx inputs    clk    325 ps     -113.7     250.3      225.1   94.1
 SS      rx outputs   clk    325 ps     593.7      468.6      222.4   108.3
 SS      APB inputs   pclk   5 ns       48.7       358.0      4348.9  36.4
-SS      APB outputs  pclk   5 ns       681.8      522.5      4520.6  112.1
+SS      APB outputs  pclk   5 ns       681.9      522.5      4520.5  112.1
 FF      tx inputs    clk    365 ps     -84.5      184.1      291.2   25.0
 FF      rx inputs    clk    325 ps     -98.9      178.2      345.6   30.9
 FF      rx outputs   clk    325 ps     333.9      271.3      347.0   46.1
 FF      APB inputs   pclk   5 ns       16.6       187.8      4576.3  11.2
-FF      APB outputs  pclk   5 ns       339.5      263.4      4667.5  48.4
+FF      APB outputs  pclk   5 ns       339.5      263.5      4667.5  48.4
 ======  ===========  =====  =========  =========  =========  ======  ======
 
 The clock pins of the same models give the figures below, in ps at no
@@ -194,10 +194,10 @@ least period is the model's, which equals the block's own.
 ======  =====  ==========  =========  ======  =============
 Corner  Clock  Tree early  Tree late  Mean    Least period
 ======  =====  ==========  =========  ======  =============
-SS      clk    328.8       382.7      352.4   809.4
-SS      pclk   389.0       410.8      402.4   760.6
-FF      clk    203.8       232.1      217.1   458.2
-FF      pclk   200.5       210.8      207.0   465.7
+SS      clk    328.8       382.7      352.4   808.4
+SS      pclk   389.1       410.8      402.4   807.7
+FF      clk    203.8       232.1      217.1   458.6
+FF      pclk   200.5       210.8      207.0   485.9
 ======  =====  ==========  =========  ======  =============
 
 Against release 1.2's models (332.9 and 384.8 ps at SS, 202.4 and 199.9 ps

@@ -633,23 +633,20 @@ FF            239 ps          225 ps
 ----------------
 
 Synthesis and repair map to RVT and LVT only, and the routed block meets
-the Vt mix without SLVT (run 05: RVT 64.1%). The Vt-recovery ECO on the
-routed database therefore recovers leakage. Where the block misses 5 ps
-of setup slack in the flow's timer, the ECO first closes it: RVT cells on
-the missing paths go to their LVT twins, and a cell whose hold would fall
-under both its old value and the hold margin goes back. It then moves LVT
-cells outside the clock trees to their RVT twins in place, where every
-path through the cell keeps 30 ps of setup slack at every scene in the
-flow's timer and no hold, slew, capacitance or fanout figure gets worse.
-The twins share outline, pins and obstructions, so no cell moves and no
-wire changes. The 30 ps cover the flow's timer, which read up to 25.1 ps
-more setup slack than sign-off's at an endpoint of the routed block (run
-08), and leave room for the slews that the swaps change. The 5 ps cover
-the one endpoint that the routed block of run 12 failed at sign-off, which
-read 8 ps worse in the flow's timer. In run 12 the ECO moved 67 cells to
-LVT and then 16,133 to RVT, which gave RVT 80.2%, and the block's TT
-leakage in the flow fell from 1.079 to 1.064 mW, of which the banks draw
-1,031 uW.
+the Vt mix without SLVT (run 05: RVT 64.1%). The routing stage repairs
+setup and hold on the extracted routes, and the routed block must keep
+5 ps of setup slack and meet hold at every scene in the flow's timer
+before the Vt-recovery ECO starts. The ECO therefore only recovers
+leakage. It moves LVT cells outside the clock trees to their RVT twins in
+place, where every path through the cell keeps 30 ps of setup slack at
+every scene in the flow's timer and no hold, slew, capacitance or fanout
+figure gets worse. The twins share outline, pins and obstructions, so no
+cell moves and no wire changes. The 30 ps cover the flow's timer, which
+read up to 25.1 ps more setup slack than sign-off's at an endpoint of the
+routed block (run 08), and leave room for the slews that the swaps
+change. In run 13 the ECO moved 16,087 cells to RVT, which gave RVT
+80.3%, and the block's TT leakage in the flow fell from 1.079 to
+1.064 mW, of which the banks draw 1,031 uW.
 
 11 Internal interfaces
 ======================

@@ -357,13 +357,17 @@ cover them are listed below. Run 12 is the run record of this work.
        metal-only tries missed.
      - Run 12, sections 3 and 4; sign-off of salema_pimc_clamp_vt
    * - DR-28
-     - The new run's routed block misses setup at one endpoint, since its
-       layout came out otherwise.
-     - Moderate
-     - The Vt ECO first moves the RVT cells on the missing paths to LVT,
-       with hold guarded, and recovers leakage from there.
-     - signoff/pending for the routed block; sign-off of
-       salema_pimc_clamp_vt (run 12)
+     - The new run's routed block missed setup at one endpoint, since
+       routing and extraction took 17 ps more than global route's estimate
+       there, and the routing stage neither repaired nor checked its
+       result.
+     - Serious
+     - The routing stage repairs setup and hold on the extracted routes,
+       and the flow stops before GDS and the Vt ECO unless the routed
+       block keeps 5 ps of setup and meets hold in the flow's timer. The
+       Vt ECO refuses a block that misses and only recovers leakage.
+     - make check-routed and its fault case; sign-off of
+       salema_pimc_clamp (run 13)
    * - DR-29
      - nlms_clamp makes thirteen runs in the copy's design file, one more
        than the bench may hold.

@@ -65,7 +65,7 @@ nlms_divergence  The workload with NLMS_SAT cleared at period 3,000 and read
 =========
 
 The figures below come from sign-off of the block laid out from the
-patched copy, on a clean checkout of commit 928474e (run 12), whose bench
+patched copy, on a clean checkout of commit b76c82f (run 13), whose bench
 carries the runs of section 1 and the patched copy's.
 
 =========================  ======================================
@@ -319,7 +319,7 @@ to fail on a damaged input, and ``make signoff`` runs each on its good and
 damaged inputs. A damaged input counts as caught only where the check
 fails with its own failure message. The results below are on the block
 laid out from the patched copy and, where marked, on its ECO'd block, from
-``make signoff`` on a clean checkout of commit 928474e (run 12).
+``make signoff`` on a clean checkout of commit b76c82f (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +350,16 @@ laid out from the patched copy and, where marked, on its ECO'd block, from
      - Placed standard cells against the ceiling of the specification's
        limits; share of SLVT and RVT over placed standard cells without
        fill, tap and decap; TT leakage of cells and banks
-     - 102,634 cells; SLVT 0%, RVT 64.6% (80.2% after the ECO); 1.079 mW
+     - 102,832 cells; SLVT 0%, RVT 64.6% (80.3% after the ECO); 1.079 mW
        (1.064 mW after the ECO); the bad input fails all four
+   * - Routed timing (make check-routed)
+     - Worst setup and hold slack of the routed block at each scene in the
+       flow's timer, against the routing stage's setup margin of 5 ps and
+       0 ps of hold
+     - 8 of 8 pass (setup +5.36 ps at func_ss, hold +10.31 ps at FF); the
+       fault case, with a tenth of the period and 30 ps of setup
+       uncertainty and 50 ps of hold uncertainty, fails setup at SS and
+       hold at every scene
    * - Floorplan and scan (make check-floorplan)
      - Utilization at RTL freeze, outline and its fixed size, bank row,
        keep-outs, pin sides, routing layers, chain count and balance

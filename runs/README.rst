@@ -13,7 +13,7 @@ that of the placed standard cells in um2. A record of each run stands
 beside this table, and runs/signoff.csv holds the figures of the last
 recorded sign-off run of each configuration (salema_pimc, salema_pimc_vt
 and salema_pimc_meco from run 11, salema_pimc_clamp and
-salema_pimc_clamp_vt from run 12).
+salema_pimc_clamp_vt from run 13).
 
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================
 Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   Overflow  DRC   Area (um2)
@@ -49,4 +49,8 @@ Run   Record              Commit   Stage reached   WNS (ps)   TNS (ps)  Hold   O
                                    (72834e2);
                                    metal tries
                                    -68.9 ps
+13    13_routed_repair    b76c82f  clean make      +11.1      0         +10.3  0         0     15,756 cells
+                                   signoff, both
+                                   PASS; routed
+                                   block +11.9
 ====  ==================  =======  ==============  =========  ========  =====  ========  ====  =================

@@ -22,37 +22,37 @@ salema_pimc_clamp,bench_rx_latency_cycles,2
 salema_pimc_clamp,bench_sample_cycles,10
 salema_pimc_clamp,bench_sustained_end_ns,34305.1
 salema_pimc_clamp,bench_sustained_start_ns,1826.4
-salema_pimc_clamp,cell_area_um2,15739.9
+salema_pimc_clamp,cell_area_um2,15756
 salema_pimc_clamp,core_area_um2,36130.4
 salema_pimc_clamp,die_area_um2,37791.4
 salema_pimc_clamp,excepted_endpoints,188
 salema_pimc_clamp,exceptions,12
-salema_pimc_clamp,hold_slack_ns,0.006741
+salema_pimc_clamp,hold_slack_ns,0.010325
 salema_pimc_clamp,max_delays_ns,10.8138
 salema_pimc_clamp,period_ns,0.8138
-salema_pimc_clamp,power_mw,86.444
-salema_pimc_clamp,setup_slack_ns,-0.003592
+salema_pimc_clamp,power_mw,86.463
+salema_pimc_clamp,setup_slack_ns,0.011944
 salema_pimc_clamp,synth_cells,86349
 salema_pimc_clamp,timed_endpoints,70538
-salema_pimc_clamp,wire_length_um,886529
+salema_pimc_clamp,wire_length_um,886741
 salema_pimc_clamp_vt,bench_cancellation_db,11.15
 salema_pimc_clamp_vt,bench_rx_latency_cycles,2
 salema_pimc_clamp_vt,bench_sample_cycles,10
 salema_pimc_clamp_vt,bench_sustained_end_ns,34305.1
 salema_pimc_clamp_vt,bench_sustained_start_ns,1826.4
-salema_pimc_clamp_vt,cell_area_um2,15739.9
+salema_pimc_clamp_vt,cell_area_um2,15756
 salema_pimc_clamp_vt,core_area_um2,36130.4
 salema_pimc_clamp_vt,die_area_um2,37791.4
 salema_pimc_clamp_vt,excepted_endpoints,188
 salema_pimc_clamp_vt,exceptions,12
-salema_pimc_clamp_vt,hold_slack_ns,0.006718
+salema_pimc_clamp_vt,hold_slack_ns,0.010325
 salema_pimc_clamp_vt,max_delays_ns,10.8138
 salema_pimc_clamp_vt,period_ns,0.8138
-salema_pimc_clamp_vt,power_mw,86.1234
-salema_pimc_clamp_vt,setup_slack_ns,0.011534
+salema_pimc_clamp_vt,power_mw,86.1399
+salema_pimc_clamp_vt,setup_slack_ns,0.011109
 salema_pimc_clamp_vt,synth_cells,86349
 salema_pimc_clamp_vt,timed_endpoints,70538
-salema_pimc_clamp_vt,wire_length_um,886529
+salema_pimc_clamp_vt,wire_length_um,886741
 salema_pimc_meco,bench_cancellation_db,11.15
 salema_pimc_meco,bench_rx_latency_cycles,2
 salema_pimc_meco,bench_sample_cycles,10

@@ -11,7 +11,7 @@ receive stream. It is one flat ASAP7 block, `salema_pimc`, with eight
 ![Routed design, cells coloured by unit](doc/images/layout_units.png)
 
 The picture shows the hand-off database: the block laid out from the copy
-with the NLMS_SAT and clamp patches, after its Vt-recovery ECO (run 12).
+with the NLMS_SAT and clamp patches, after its Vt-recovery ECO (run 13).
 The bank row lies at the north edge, clusters 0 and 1 (red, orange) in the
 west, NLMS (blue) and the loop engine (purple) in the middle, cluster 2
 (yellow) and the search correlator (magenta) in the east, basis and NCO
@@ -23,103 +23,87 @@ by `scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-**Release 1.3 is commit 72834e2** (tag release-1.3). The release run of
-the handed-off block on that commit, `signoff run
-signoff/salema_pimc_clamp_vt.toml --release`, gave **SIGNOFF PASS** with
-31 checks passed, the rebuilt views and the record check among them, and
-nothing open (run 12, section 5). It ran in the clean checkout where
-`make signoff` of commit 928474e, into an empty build folder, had laid the
-block out anew from the patched copy and run every own check with its
-fault cases, its Vt ECO and the views. In that run, sign-off of the
-handed-off block, salema_pimc_clamp_vt, passed 29 checks and failed the
-rebuilt check alone, since the views committed at 928474e were still
-release 1.2's; commit e690206 commits the new ones, which the release run
-found equal to the rebuild. The routed block before its Vt ECO,
-salema_pimc_clamp, gave SIGNOFF OPEN with only its setup slack open. The
-commits after 928474e change documents, views and recorded figures only.
-Figures below come from the clean-checkout run.
+**The block is signed off.** `make signoff` on a clean checkout of commit
+b76c82f, into an empty build folder, laid the block out from the patched
+copy, passed every own check with its fault cases, and gave **SIGNOFF
+PASS** for both configurations: the routed block, salema_pimc_clamp
+(28 checks), and the block after its Vt-recovery ECO, which is
+handed off, salema_pimc_clamp_vt (30 checks, the rebuilt views among
+them). No item is pending. The commits after b76c82f
+change documents and the recorded figures only (run 13, section 4).
+Figures below come from that run.
 
-The block is laid out anew from the sources with the NLMS_SAT and clamp
+The block is laid out from the sources with the NLMS_SAT and clamp
 patches (run 12). NLMS_SAT (STATUS bit 3) is set when a committed
 coefficient update clipped, c + rnd(p, R) outside 18 bits in a part, and
 an update that an apply discards sets nothing (specification, section
-7.2). Release 1.2 added the flag as a metal-only ECO, whose cluster judged
-the clip on the step as the engine narrows it to 19 bits, so a part at
--2^17 with a step of 2^18 or more was not flagged. The engine now marks a
-part that the narrowing cut down, and the cluster counts the mark as a
-clip. The change to RTL, model and bench lives as patches in eco/clamp,
-which make applies to the copy that eco/ makes; rtl/, tb/ and model/ stay
-those of the frozen base, since the bench and the model are locked. The
-bench run nlms_clamp fails on release 1.2's RTL and passes on the new one.
+7.2). The engine marks a part that the 19-bit narrowing of the step cut
+down, and the cluster counts the mark as a clip. The change to RTL, model
+and bench lives as patches in eco/clamp, which make applies to the copy
+that eco/ makes; rtl/, tb/ and model/ stay those of the frozen base, since
+the bench and the model are locked. The bench run nlms_clamp fails on
+release 1.2's RTL and passes on the new one.
 
-The clamp patches were first built as a metal-only ECO on release 1.2's
-block (`make clamp-metal`). Three tries missed setup at the NLMS engine:
-the real part's mark exists in the block only behind two nets that settle
-at the end of the engine's critical path with 7 ps of slack, so every
-patch needed two gates behind them and loaded them (best try: -68.9 ps at
-the new register, and -5.6 ps at u_nlms.upd_delta[28], which had +7.0 ps).
-The block was therefore laid out anew from the patched copy, with the same
-scripts, settings, floorplan and pins (`make run-gds`), and its Vt ECO
-(`make run-eco`) first swaps the RVT cells on any path that misses 5 ps of
-setup to LVT. The routed block failed sign-off's setup by 3.6 ps at one
-endpoint of the loop engine, which signoff/pending lists; the ECO'd block
-is the one handed off.
+The routing stage repairs setup and hold on the extracted routes after
+the router, and `flow/check_routed.tcl` stops the flow before GDS and the
+Vt ECO unless the routed block keeps 5 ps of setup slack and meets hold at
+every scene in the flow's timer (run 13). The Vt ECO starts only from such
+a block and only recovers leakage.
 
 The scripts of release 1.2's metal-only ECO (`make eco-trial meco`, with
 its Vt ECO and the base layout of the frozen RTL) and of the clamp's
 metal-only tries (`make clamp-metal clamp-metal-faults`) stay in the tree,
 outside `make signoff` and CI. Release 1.2's chain runs as released at its
-own commit, c379dfa. The clamp's third try ran in the working tree with
-the scripts of commit 928474e but for the Vt ECO's setup repair, which
-came after it. From 928474e on, that repair also acts on the frozen RTL's
-block, whose routed setup slack is +2.5 ps in the flow's timer, so `make
-eco meco clamp-metal` there builds on a slightly different block; that was
-not run.
+own commit, c379dfa. `make clamp-metal` runs at commit 928474e; its third
+try in run 12 ran with that commit's scripts less the Vt ECO's setup
+repair. From commit 2c566b2 on, the routing stage also repairs the frozen
+RTL's routed block, so these chains would build on another base block
+there; that was not run.
 
 What changed against release 1.2, and what it costs:
 
 - NLMS_SAT counts a step that the narrowing cut down, in either part, and
   the bench run nlms_clamp covers it (DR-25).
-- The block is a new layout of the patched copy: 102,634 placed cells
-  (102,985), setup +11.5 ps (+9.4), hold +6.7 ps at FF (+8.2), workload
-  power 86.12 mW (86.79), RVT 80.2% (78.1%), TT leakage 1.067 mW (1.069),
-  IR drop 0.77% (0.54%). The 1,012 spare cells are all free again.
-- The Vt ECO first swaps RVT cells on any path that misses 5 ps of setup
-  in the flow's timer to LVT (67 cells here), and the patch script of a
-  metal-only ECO keeps the nets and spares of an earlier patch apart.
+- The block is a new layout of the patched copy: 102,832 placed cells
+  (102,985), setup +11.1 ps (+9.4), hold +10.3 ps at FF (+8.2), workload
+  power 86.14 mW (86.79), RVT 80.3% (78.1%), TT leakage 1.064 mW (1.069), IR
+  drop 0.77% (0.54%). The 1,012 spare cells are all free again.
+- The routing stage repairs the extracted routes and checks its margin,
+  and the patch script of a metal-only ECO keeps the nets and spares of an
+  earlier patch apart.
 - The abstract is unchanged; the timing models, the SDC's clk reference
   pin and the mean clock arrivals changed (doc/integration.rst, section
   6).
 
 The targets of the specification are listed below against the handed-off
 block, with release 1.2's figures in brackets. All come from the
-clean-checkout `make signoff` of commit 928474e (run 12).
+clean-checkout `make signoff` of commit b76c82f (run 13).
 
 | Target (specification) | Limit | New run (1.2) | Run |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS, 5% OCV | setup +11.5 ps, TNS 0 (+9.4 ps) | signoff, run 12 |
-| APB clock | 10 ns | met | signoff, run 12 |
-| Hold, both modes | met at SS, TT and FF | +6.7 ps at FF (+8.2 ps) | signoff, run 12 |
-| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 12 |
-| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 12 |
-| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 12 |
-| NLMS_SAT | set by every committed clip, c + rnd(p, R) outside 18 bits, and by no discarded one | as specified (`test=nlms_flag`, `test=nlms_clamp`, `test=nlms_divergence` at 7 seeds) | signoff bench, run 12 |
-| Placed cells | corrected plan about 100,000, at most 200,000 | 102,634 (102,985); synthesis 86,349 | check-targets, run 12 |
-| Spare cells | about 1%, every cell within about 25 um of a module | 1,012 (0.99%), 19.25 um; none used | spare-reach, run 12 |
-| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 12 |
-| Starting utilization | 52% of the area at RTL freeze | 52.1% at freeze; die 388.80 x 97.20 um | check-floorplan, run 12 |
-| Outline | 4:1, long axis east-west, fixed at RTL freeze | 4:1, equal to every release's, pins and LEF too | check-floorplan, views, run 12 |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 80.2% (78.1%) | check-targets, run 12 |
-| TT leakage | reported before and after the ECO | 1.079 mW before the Vt ECO, 1.064 mW after (standard cells 48.2 to 33.1 uW, banks 1,031 uW) | check-targets, run 12 |
-| Scan chains | 8, within 10% | 8 of 2,158 flops, flushed in both clock orders, banks held off | scan-sim, run 12 |
-| Reset in four states | no control output unknown | none, on the patched copy | reset-sim, run 12 |
-| Static IR drop | at most 3% a rail | 0.77% (5.4 mV) (0.54%) | signoff, run 12 |
-| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff, run 12 |
-| Power | reported | 86.12 mW at TT on the workload (86.79 mW) | signoff, run 12 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.1% branches | signoff, run 12 |
-| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors each proved not to change the ports (`make mutant-proof`) | signoff, run 12 |
-| Equivalence | proved | the block = its synthesis (sign-off equiv) and the patched RTL (sign-off rtl) | signoff, run 12 |
-| Vt ECO | no cell moved, no wire changed | frozen check passes: 16,166 cells resized, none added, moved or rerouted | signoff frozen, run 12 |
+| Core clock | 813.8 ps at SS, 5% OCV | setup +11.1 ps, TNS 0 (+9.4 ps); the routed block before the Vt ECO +11.9 ps | signoff, run 13 |
+| APB clock | 10 ns | met | signoff, run 13 |
+| Hold, both modes | met at SS, TT and FF | +10.3 ps at FF (+8.2 ps) | signoff, run 13 |
+| Throughput | 10 cycles a sample | 10 (`bench_sample_cycles`) | signoff, run 13 |
+| Receive latency | at most 5 cycles | 2 (`bench_rx_latency_cycles`) | signoff, run 13 |
+| Cancellation (workload) | at least 6.0 dB (the model reaches 11.15 dB) | 11.15 dB (`bench_cancellation_db`) | signoff, run 13 |
+| NLMS_SAT | set by every committed clip, c + rnd(p, R) outside 18 bits, and by no discarded one | as specified (`test=nlms_flag`, `test=nlms_clamp`, `test=nlms_divergence` at 7 seeds) | signoff bench, run 13 |
+| Placed cells | corrected plan about 100,000, at most 200,000 | 102,832 (102,985); synthesis 86,349 | check-targets, run 13 |
+| Spare cells | about 1%, every cell within about 25 um of a module | 1,012 (0.99%), 19.25 um; none used | spare-reach, run 13 |
+| Die area | at most 37,791.4 um2 | 37,791.36 um2 | signoff goals, run 13 |
+| Starting utilization | 52% of the area at RTL freeze | 52.1% at freeze; die 388.80 x 97.20 um | check-floorplan, run 13 |
+| Outline | 4:1, long axis east-west, fixed at RTL freeze | 4:1, equal to every release's, pins and LEF too | check-floorplan, views, run 13 |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 0%, RVT 80.3% (78.1%) | check-targets, run 13 |
+| TT leakage | reported before and after the ECO | 1.079 mW before the Vt ECO, 1.064 mW after (standard cells 48.2 to 33.1 uW, banks 1,031 uW) | check-targets, run 13 |
+| Scan chains | 8, within 10% | 8 of 2,158 flops, flushed in both clock orders, banks held off | scan-sim, run 13 |
+| Reset in four states | no control output unknown | none, on the patched copy | reset-sim, run 13 |
+| Static IR drop | at most 3% a rail | 0.77% (5.4 mV) (0.54%) | signoff, run 13 |
+| Routing | M1 to M7, clean | 0 router violations, 0 DRC beyond stock markers | signoff, run 13 |
+| Power | reported | 86.14 mW at TT on the workload (86.79 mW) | signoff, run 13 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.1% branches | signoff, run 13 |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90%; 5 survivors each proved not to change the ports (`make mutant-proof`) | signoff, run 13 |
+| Equivalence | proved | the block = its synthesis (sign-off equiv) and the patched RTL (sign-off rtl) | signoff, run 13 |
+| Vt ECO | no cell moved, no wire changed | frozen check passes: 16,087 cells resized, none added, moved or rerouted | signoff frozen, run 13 |
 
 The placed-cell count is about twice the first estimate of 50,000. Every
 register is a scan flop with only an inverted output, and layout adds
@@ -128,6 +112,21 @@ settings' patch margin costs. The specification's plan was corrected to
 about 100,000 at trial synthesis, with a ceiling of twice that.
 
 ### Releases
+
+#### Release 1.3
+
+**Release 1.3 is commit 72834e2** (tag release-1.3): the block laid out
+anew from the copy with the NLMS_SAT and clamp patches, and its Vt ECO.
+Its release run, `signoff run signoff/salema_pimc_clamp_vt.toml
+--release`, gave SIGNOFF PASS with 31 checks and nothing open (run 12,
+section 5), but release 1.3 is not signed off: its routed block missed
+setup at SS by 3.6 ps at one endpoint, and the Vt ECO closed that miss by
+67 LVT swaps before it recovered leakage. No single `make signoff` of a
+clean checkout passed every configuration at its commits: that of 928474e
+gave SIGNOFF OPEN for the routed block and SIGNOFF FAIL for the ECO'd one
+on its stale views alone. Its figures: setup +11.5 ps after the Vt ECO,
+hold +6.7 ps at FF, 86.12 mW on the workload at TT, IR drop 0.77%,
+102,634 placed cells (run 12).
 
 #### Release 1.2
 
@@ -219,21 +218,23 @@ describes them and how the chip uses them.
 
 ## Open items
 
-- The routed block of the new run misses setup at SS by 3.6 ps at one
-  endpoint of the loop engine (u_loop.operand_slope_real[13]), which
-  signoff/pending lists; its Vt ECO closes it first by 67 LVT swaps, and
-  the ECO'd block is the one handed off (run 12).
+- The flow's timer and sign-off differ by up to 22 ps at an endpoint of
+  the routed block (`make slack-compare`, run 13), and the routing stage's
+  setup margin of 5 ps is held in the flow's timer only; sign-off reads
+  the routed block +11.9 ps.
 - The clamp change could not be made as a metal-only ECO: three tries
   missed setup at the NLMS engine, so the block was laid out anew, and its
   base layers differ from release 1.2's (run 12, section 3). The abstract
   is unchanged byte for byte; the timing models, the SDC's clk reference
   pin and the mean clock arrivals changed (doc/integration.rst, section
   6).
-- `make signoff` now builds and signs off the new run alone. Release 1.2's
+- `make signoff` builds and signs off the new run alone. Release 1.2's
   block with its metal-only ECO, and the clamp's metal-only tries, are
   built by `make eco-trial meco` and `make clamp-metal`, outside `make
-  signoff` and CI; at commits after c379dfa the Vt ECO's setup repair can
-  change release 1.2's Vt ECO, which its own commit rebuilds exactly.
+  signoff` and CI. From commit 2c566b2 on, the routing stage's repair
+  changes the frozen RTL's routed block, which those chains build on, so
+  they run as they ran at their own commits: release 1.2's at c379dfa,
+  the clamp's tries at 928474e. Neither was run at the current commit.
 - The patch's match (scripts/eco_match.py) proves its choices in Yosys's
   SAT solver; the equivalence tool serves for these proofs but led the
   match to a larger patch, so moving it stays open (tools/README.rst).
@@ -292,7 +293,9 @@ tools/README.rst, with Verilator, Yosys, OpenROAD and KLayout.
 
 Any target of the block takes the new run's folders and sources from
 RUN_ARGS, as in `make check-floorplan BUILD=build/salema_pimc_clamp ...`
-(scripts/signoff_all.sh). The frozen RTL's own layout and release 1.2's
+or `make check-routed BUILD=build/salema_pimc_clamp ...`, the routed
+block's setup and hold in the flow's timer, which GDS and the Vt ECO wait
+for (scripts/signoff_all.sh). The frozen RTL's own layout and release 1.2's
 metal-only ECO stay buildable:
 
     make synth floorplan place     # synthesis through detailed placement, frozen RTL
@@ -307,7 +310,7 @@ metal-only ECO stay buildable:
     make clamp-metal               # the clamp's third metal-only try on release 1.2's block
 
 A full sign-off run takes 40 to 48 minutes at eight cores, and
-`make signoff` (the new run, its Vt ECO, views, two sign-offs) took 94
-minutes from an empty build folder at four layout threads and eight
-sign-off cores (run 12, section 5). Only
+`make signoff` (the new run, its Vt ECO, views, two sign-offs) took
+147 minutes from an empty build folder at four layout threads and
+eight sign-off cores (run 13, section 4). Only
 the `signoff` command's SIGNOFF PASS counts as signed off.
